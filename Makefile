@@ -91,7 +91,7 @@ place: $(RESULTS)/3_place.odb
 
 # clock trees and their timing repair
 $(STAMPS)/cts.sum: FORCE | $(RESULTS)/3_place.odb
-	$(call stamp,$(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc flow/constraints/func.sdc flow/clock_tree.tcl flow/post_clock_tree.tcl flow/sram_clocks.tcl,$(call settings,sources|macros|corners|placement|clock tree))
+	$(call stamp,$(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc flow/constraints/func.sdc flow/clock_tree.tcl flow/post_clock_tree.tcl flow/sram_clocks.tcl flow/port_clocks.tcl,$(call settings,sources|macros|corners|placement|clock tree))
 
 $(RESULTS)/4_cts.odb: $(STAMPS)/cts.sum
 	$(ORFS) do-cts
@@ -148,7 +148,7 @@ image-routed:
 signoff: views
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) -D build=$(BUILD_DIR) --out $(BUILD_DIR)/signoff/multihull_dpc || status=1; \
-	$(MAKE) --no-print-directory check-cells check-floorplan vt-mix reset-xcheck || status=1; \
+	$(MAKE) --no-print-directory check-cells check-floorplan vt-mix reset-xcheck scan-shift || status=1; \
 	exit $$status
 
 # checks
@@ -190,7 +190,7 @@ clean:
 SIGNOFF_CONFIG := signoff/multihull_dpc.toml
 
 ci: kit
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(NUM_CORES) --out $(BUILD_DIR)/signoff/ci_function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(NUM_CORES) --out $(BUILD_DIR)/signoff/ci_function
 	$(MAKE) --no-print-directory reset-xcheck reset-xcheck-case check-cells-case
 	$(MAKE) --no-print-directory place
 	$(MAKE) --no-print-directory check-cells check-floorplan check-floorplan-case vt-mix

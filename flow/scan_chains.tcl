@@ -29,6 +29,16 @@ proc clock_port {iterm} {
   return ""
 }
 
+# clock gate that drives a flop, or an empty name on the free-running clock
+proc clock_gate {iterm} {
+  foreach candidate [[$iterm getNet] getITerms] {
+    if {[$candidate isOutputSignal] && [string match ICG* [[[$candidate getInst] getMaster] getName]]} {
+      return [[$candidate getInst] getName]
+    }
+  }
+  return ""
+}
+
 foreach inst [$block getInsts] {
   if {[string match SDFH* [[$inst getMaster] getName]]} {
     lappend flops([clock_port [$inst findITerm CLK]]) $inst
@@ -52,6 +62,9 @@ proc port_net {name} {
   }
   return $net
 }
+
+set and_master [[ord::get_db] findMaster AND2x2_ASAP7_75t_L]
+set scan_mode_net [port_net scan_mode]
 
 dict for {clock range} $chains {
   lassign $range first last
@@ -100,6 +113,31 @@ dict for {clock range} $chains {
     }
     set members [lrange $ordered $start $end]
 
+    # flops behind each clock gate run together and the free-running ones last, because a gated branch
+    # arrives later than the free tree and a shift from a late clock to an early one needs no hold buffer
+    # one free-running flop leads, so that both ends of the chain sit on the free tree with the other port registers
+    set groups [dict create]
+    foreach inst $members {
+      dict lappend groups [clock_gate [$inst findITerm CLK]] $inst
+    }
+    set free {}
+    if {[dict exists $groups ""]} {
+      set free [dict get $groups ""]
+      dict unset groups ""
+    }
+    set members {}
+    for {set lead 0} {$lead < [llength $free]} {incr lead} {
+      if {![string match *sync.stage* [[lindex $free $lead] getName]]} {
+        lappend members [lindex $free $lead]
+        set free [lreplace $free $lead $lead]
+        break
+      }
+    }
+    foreach gate [lsort [dict keys $groups]] {
+      lappend members {*}[dict get $groups $gate]
+    }
+    lappend members {*}$free
+
     set index [expr {$first + $chain}]
     set net [port_net "scan_in\[$index\]"]
     foreach inst $members {
@@ -107,11 +145,17 @@ dict for {clock range} $chains {
       set net [[$inst findITerm QN] getNet]
     }
 
-    # scan_out stands tied low in the rtl until the chain takes it over
+    # scan_out stands tied low in the rtl until the chain takes it over, through a gate that holds it low
+    # outside test mode
     set out_bterm [$block findBTerm "scan_out\[$index\]"]
     set tied_net [$out_bterm getNet]
     $out_bterm disconnect
-    $out_bterm connect $net
+    set gate [odb::dbInst_create $block $and_master scan_out_gate_$index]
+    [$gate findITerm A] connect $net
+    [$gate findITerm B] connect $scan_mode_net
+    set out_net [odb::dbNet_create $block scan_out_gate_${index}_net]
+    [$gate findITerm Y] connect $out_net
+    $out_bterm connect $out_net
     if {$tied_net ne "NULL" && [llength [$tied_net getBTerms]] == 0 && [llength [$tied_net getITerms]] <= 1} {
       foreach iterm [$tied_net getITerms] {
         odb::dbInst_destroy [$iterm getInst]

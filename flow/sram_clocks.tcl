@@ -226,6 +226,43 @@ for {set round 0} {$round < 16} {incr round} {
     break
   }
 }
+
+# fine tuning
+# a trim or a level of the tree moves a macro by 15 to 25 ps, so the inputs still outside the window
+# try each tap size and keep the one that lands nearest the target
+set tap_masters {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set outside {}
+dict for {knob entry} $knobs {
+  lassign $entry port net
+  set late [expr {[macro_arrival $net] - [dict get $targets $port]}]
+  if {abs($late) > $sram_window / 2} {
+    dict set outside $knob [list BUFx8_ASAP7_75t_L $late]
+  }
+}
+foreach master $tap_masters {
+  if {[dict size $outside] == 0} {
+    break
+  }
+  dict for {knob best} $outside {
+    [[dict get $taps $knob] getInst] swapMaster [[ord::get_db] findMaster $master]
+  }
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  dict for {knob best} $outside {
+    lassign [dict get $knobs $knob] port net
+    set late [expr {[macro_arrival $net] - [dict get $targets $port]}]
+    if {abs($late) < abs([lindex $best 1])} {
+      dict set outside $knob [list $master $late]
+    }
+  }
+}
+set worst 0.0
+dict for {knob best} $outside {
+  lassign $best master late
+  [[dict get $taps $knob] getInst] swapMaster [[ord::get_db] findMaster $master]
+  set worst [expr {max($worst, abs($late))}]
+}
+utl::report "Macro clock fine tuning: [dict size $outside] tap sizes chosen, worst [format %.1f [expr {$worst * 1e12}]] ps off"
 global_connect
 
 # clock buffers left without a load

@@ -261,6 +261,8 @@ proc chain_step {net} {
         set flop $inst
       } elseif {[$iterm isInputSignal] && [regexp {^(BUF|INV|HB)} $master]} {
         lappend waiting [[$inst getFirstOutput] getNet]
+      } elseif {[[$iterm getMTerm] getName] eq "A" && [string match scan_out_gate_* [$inst getName]]} {
+        lappend waiting [[$inst getFirstOutput] getNet]
       }
     }
   }

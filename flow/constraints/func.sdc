@@ -6,9 +6,11 @@ set_clock_uncertainty -setup 85.7 [get_clocks pix_clk]
 set_clock_uncertainty -hold 8 [get_clocks {core_clk pix_clk}]
 
 # test controls
-# scan_en and scan_mode are held low in functional mode, so shift and test paths are left to scan_shift
+# scan_en, scan_mode and the scan inputs are held low in functional mode, so shift and test paths are left to
+# scan_shift, and scan_mode holds every scan_out low through its gate
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports scan_mode]
+set_case_analysis 0 [get_ports {scan_in[*]}]
 
 # on-chip variation
 set_timing_derate -early 0.95 -cell_delay

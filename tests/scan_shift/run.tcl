@@ -100,6 +100,10 @@ foreach statement [split [read_text $netlist] ";"] {
     dict set masters $master 0
   }
 
+  # the gate on each scan_out passes A while scan_mode is high
+  if {[string match {scan_out_gate_*} $inst]} {
+    set master BUF_scan_out_gate
+  }
   switch -regexp -- $master {
     {^(BUF|HB)} {set type buffer; set input A; set output Y}
     {^(INV|CKINV)} {set type inverter; set input A; set output Y}
