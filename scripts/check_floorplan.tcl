@@ -231,14 +231,24 @@ foreach net {VDD VSS} {
     fail "$net has no block pin on M9"
   }
 }
+set path [odb::dbWirePath]
+set path_shape [odb::dbWirePathShape]
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
     continue
   }
-  foreach layer_number [lsort -unique [lmap shape [[$net getWire] getShapes] {expr {[$shape isVia] ? 0 : [[$shape getTechLayer] getRoutingLevel]}}]] {
-    if {$layer_number > 7} {
-      fail "[$net getName] is routed above M7"
+  set paths [odb::dbWirePathItr]
+  $paths begin [$net getWire]
+  set high 0
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $path_shape]} {
+      if {[[odb::dbWirePathShape_layer_get $path_shape] getRoutingLevel] > 7} {
+        set high 1
+      }
     }
+  }
+  if {$high} {
+    fail "[$net getName] is routed above M7"
   }
 }
 
