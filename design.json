@@ -63,10 +63,10 @@
       "+test=vrr +seed=5",
       "+test=flip_request +seed=7",
       "+test=flip_vblank +seed=11",
-      "+test=self_refresh +seed=13",
-      "+test=underflow +seed=17",
-      "+test=events +seed=19",
-      "+test=resets +seed=23",
+      "+test=self_refresh,psr_underflow +seed=13",
+      "+test=underflow,late_frame +seed=17",
+      "+test=events,late_clear +seed=19",
+      "+test=resets,reset_phase +seed=23",
       "+test=tall +seed=29",
       "+test=narrow +seed=31"
     ]

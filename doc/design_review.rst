@@ -186,6 +186,93 @@ Findings
      - Sign-off timing of the port budgets and of the port-register skew,
        not yet run.
 
+Second review
+-------------
+
+A second reading of the plan worked four more cases through it. Each is
+entered below with the run that shows it on the design as built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 29
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - A pixel reset alone, released just after a ``pix_clk`` edge. If the
+       core held its side for three cycles after seeing the reset pin
+       released, it would toggle the timing request at about 6 ns while the
+       pixel receivers stayed in reset until about 14 ns. The receiver would
+       load the toggle as its reference, the timing set would never be taken
+       and the panel would stay blank. A release just before an edge would
+       pass, so a reset test could pass by phase.
+     - high
+     - None needed in the design. The core crossing reset follows the pixel
+       crossing reset, not the pixel reset pin, so every core sender is
+       released at least five core cycles after the pixel receivers. In the
+       other direction the generator is held at vblank start for four pixel
+       clocks after its crossing reset. The specification, section Resets,
+       now states the rule for both directions.
+     - ``+test=resets,reset_phase +seed=23``, with ``pix_rst_n`` released at ten
+       phases across the ``pix_clk`` period and ``core_rst_n`` at five phases
+       of ``core_clk``, in mid-traffic, with the first TIMING packet meeting
+       the crossing resets. Video must resume with the right frame after
+       every release. It passed on the design before and after the changes
+       below. A copy of the RTL that does not send the timing set again makes
+       it fail.
+   * - S2
+     - The host queued one frame ahead, so its EVENT_CLEAR for flip 1 stood
+       behind frame 3's first PLANE packet and was read only after flip 2 had
+       been taken. With one pending bit the late clear erased flip 2's event,
+       which the host had never seen, and a host waiting for flip 2 before
+       reusing a buffer waited forever.
+     - high
+     - Each source keeps an occurrence count of 0 to 3, and EVENT_CLEAR
+       removes one occurrence. After a clear, the outputs of the target that
+       owns the source read 0 for four cycles, so a remaining occurrence gives
+       a new rising edge on ``irq``. Multihull-DPC interface, section Events.
+     - ``+test=events,late_clear +seed=19``, with the ring holding FLIP, frame 2,
+       FLIP, a frame-3 PLANE and then the EVENT_CLEAR. ``evt_host_irq`` must
+       fall for exactly four cycles after the clear and rise again with source
+       0, and a second clear must drop it. The run also checks saturation at 3.
+       It failed on the design before the change and passes after it.
+   * - S3
+     - A memory stall near the bottom of a frame left the compositor two lines
+       short with dozens of bursts outstanding when vblank started with a flip
+       pending. If the active set loaded then, fetchers in mid-line would take
+       new addresses and widths, and old beats would be counted as new pixels.
+       A pixel reset that abandons a frame leaves the same beats in flight.
+     - high
+     - None needed in the design. The decision abandons a busy frame first
+       (``compose_flush``) and takes the flip only once the line sequencer is
+       idle, and each fetcher keeps its count of outstanding bursts across the
+       flush and drops that many returns. Specification, section Busy
+       compositor.
+     - ``+test=underflow,late_frame +seed=17``, with every read return held near the
+       bottom of a frame, 64 bursts outstanding, and a flip pending at that
+       vblank start that changes base addresses, widths, positions and
+       enables, then the same with a pixel reset in mid-frame. The next frame
+       must be bit-exact with the model. It passed before and after the
+       changes above. A copy of the RTL that keeps one stale burst as pixels
+       makes it fail.
+   * - S4
+     - The image was static and ``psr_frames`` was 2. A stall in the last
+       repeated frame before entry sent black pixels, but only repeat
+       decisions were counted, so the panel entered self-refresh holding the
+       damaged frame until the next flip, possibly for minutes.
+     - medium
+     - The count of repeats in a row is also cleared by every underflow and
+       line-late event, so self-refresh is entered only after ``psr_frames``
+       repeated frames sent with no pixel missing. Multihull-DPC interface,
+       section Video output.
+     - ``+test=self_refresh,psr_underflow +seed=13``, with the memory stalled during the
+       last repeat before entry. ``vid_psr_active`` must not rise at that
+       decision, and must rise only after two further clean repeats. It failed
+       on the design before the change and passes after it.
+
 Checked and found sound
 -----------------------
 

@@ -209,7 +209,7 @@ and so on, and must never overwrite a slot that the reader has not passed.
      - 2: source; 3: priority; 4 bit 0: target (0 host, 1 DMC)
    * - 0x05
      - EVENT_CLEAR
-     - 2-3: mask of sources whose pending bit is cleared
+     - 2-3: mask of sources, each of which loses one pending occurrence
    * - 0x06
      - FLIP
      - none
@@ -376,7 +376,12 @@ underflowed; otherwise the frame in progress is abandoned first and the load is
 later, but still whole.
 
 The frame after a self-refresh decision is not counted as a repeat and raises
-no frame-repeated event.
+no frame-repeated event. The count of repeats in a row is cleared by a flip and
+by every underflow and line-late event, so the panel enters self-refresh only
+after ``psr_frames`` repeated frames have been sent with no pixel missing. An
+underflow in the last frame before the decision always reaches the core before
+the decision, because it is raised during active video and the decision comes
+no earlier than vblank start.
 The frame after the decision starts (*v* = 0) at the later of ``vrr_lead``
 lines after the generator sees the answer and ``vtotal_min`` lines after the
 previous frame's start, so no frame is shorter than ``vtotal_min`` lines. A
@@ -469,15 +474,27 @@ Events
      - line late
      - a line's first word arrives after its first active cycle
 
-Each source has a pending bit, an 8-bit priority and a target, all reset to 0.
-An event sets the pending bit whatever its priority. EVENT sets a source's
-priority and target, and EVENT_CLEAR clears pending bits. A set and a clear of
-one source in the same cycle leave it pending. For each target, ``prio`` is the
-highest priority among its pending sources with a non-zero priority, ``src`` is
-that source's number (the lower number on a tie), and ``irq`` is high while
-``prio`` is non-zero. With nothing pending, ``prio`` and ``src`` are 0. The
-outputs follow a change of pending bits, priorities or targets within four
-core cycles.
+Each source has an occurrence count of 0 to 3, an 8-bit priority and a
+target, all reset to 0. A source is pending while its count is not 0. An event
+adds one occurrence whatever its priority, and the count stays at 3 once it
+gets there. EVENT sets a source's priority and target. EVENT_CLEAR removes one
+occurrence from each source in its mask that has one. In a cycle with both an
+event and a clear of one source, the clear removes an occurrence held before
+that cycle and the event adds one, so the source stays pending.
+
+For each target, ``prio`` is the highest priority among its pending sources
+with a non-zero priority, ``src`` is that source's number (the lower number on a
+tie), and ``irq`` is high while ``prio`` is non-zero. With nothing pending,
+``prio`` and ``src`` are 0. The outputs follow a change of counts, priorities
+or targets within four core cycles.
+
+An EVENT_CLEAR whose mask names a source aimed at a target sets that target's
+``irq``, ``prio`` and ``src`` to 0 for the four core cycles that follow the
+clear, after which they show the arbitration again. A source with occurrences
+left therefore raises ``irq`` again, and an edge-triggered interrupt
+controller sees each occurrence that the software has not yet cleared. A host
+that waits for a second flip after clearing the first one's event is woken by
+that second occurrence even when its EVENT_CLEAR is read after the flip.
 
 Vblank start (1) and timing taken (10) reach the core with the vblank-start
 toggle. The other pixel-domain events (5, 6, 11) cross by toggle synchronisers
@@ -512,6 +529,9 @@ port accepts a transfer while the logic behind it is in reset.
        flushes its side of the FIFO, keeping its configuration and ring
        position. When the reset ends it sends the timing set again and the
        generator starts from vblank start once ``vid_link_ready`` is high.
+       The timing-taken event is raised for that take only if the generator
+       had not taken the set before the reset. This holds whatever the phase
+       of the release against either clock.
 
 The first AXI request after ``core_rst_n`` is released comes no earlier than
 the third core cycle. A TIMING packet in the first slot is taken like any

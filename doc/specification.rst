@@ -426,19 +426,25 @@ brings both sides back into step after a reset that only one of them saw.
      - flip taken, and damage overflow if the damage list overflowed
    * - REPEAT
      - the request decides outside self-refresh, and ``psr_frames`` is 0 or
-       fewer than ``psr_frames`` repeats have been answered since the last flip
+       fewer than ``psr_frames`` repeats have been answered since the last
+       flip, underflow or line-late event
      - frame repeated
    * - PSR
      - the request decides while ``psr_frames`` is not 0 and the repeats since
-       the last flip have reached ``psr_frames``, or while already in
-       self-refresh
+       the last flip, underflow or line-late event have reached
+       ``psr_frames``, or while already in self-refresh
      - self-refresh entry, on the first PSR answer only
    * - SU
      - a flip is taken in self-refresh
      - flip taken and self-refresh exit
 
 PSR answers are not counted as repeats and raise no frame-repeated event. The
-repeat count saturates at 255 and is cleared by a flip. ``psr_frames`` applies
+repeat count saturates at 255 and is cleared by a flip. It is also cleared by
+the underflow and line-late events as they reach the interrupt router, so a
+frame sent with black pixels or dropped lines is never the one that the panel
+keeps in self-refresh. Both events are raised during active video and reach
+the core within eight core cycles, while the decision that could enter
+self-refresh comes at the start request, many lines into vblank. ``psr_frames`` applies
 in the core from the cycle in which the TIMING packet is accepted, ahead of
 the generator's take.
 
@@ -598,13 +604,24 @@ next vblank start.
 Events
 ------
 
-The interrupt router keeps a pending bit, an 8-bit priority and a target for
-each of the twelve sources listed in Multihull-DPC interface, section Events.
+The interrupt router keeps an occurrence count, an 8-bit priority and a
+target for each of the twelve sources listed in Multihull-DPC interface,
+section Events.
 For each target it finds the highest non-zero priority among the pending
 sources, the lower source number winning a tie, in a pipelined tree of pairwise
 comparisons. The scheme follows "Research and Design of High Performance DSP
 Interrupt System", section 2.3, and the comparison takes up to four core
 cycles.
+
+Each source keeps a 2-bit count of occurrences rather than a pending bit. A
+host may answer an interrupt late, behind packets of the next frame, and by
+then a second occurrence of the same source (a second flip taken, say) may
+have arrived. With a single bit the late EVENT_CLEAR would erase the second
+occurrence, which the host has never seen. The count saturates at 3, and each
+EVENT_CLEAR removes one occurrence. After an EVENT_CLEAR the outputs of each
+target that owns a named source are held at 0 for four cycles, which covers
+the arbitration pipeline, so a remaining occurrence makes a new rising edge on
+``irq``.
 
 Core-domain events arrive as one-cycle pulses. Vblank start and timing taken
 are derived in the configuration unit from the vblank toggle. Selective update
@@ -633,6 +650,19 @@ senders, receivers, edge detectors and the FIFO pointers with their
 synchronised copies. Receivers load their reference from the synchronised input
 while in reset, so no edge appears when the reset ends. The core crossing reset
 follows the pixel one, so it always ends after it.
+
+Every toggle must leave its sender only after the receiving side's crossing
+reset has ended, or the receiver loads the new level as its reference and the
+request is lost. From core to pixel this follows from the order of the two
+crossing resets: the core senders (timing request, start answer, FIFO write
+pointer) are released two synchroniser cycles and three hold cycles after the
+pixel crossing reset has ended, whatever the phase of the reset release to
+either clock. From pixel to core the generator is held at vblank start for at
+least four pixel clocks after its crossing reset ends, sends no underflow,
+line-late or selective-update toggle before a frame has started, and reads no
+FIFO word before the core has written one. Four pixel clocks (11.4 ns) exceed
+the five core cycles in which the core crossing reset follows the pixel
+one.
 
 .. list-table::
    :header-rows: 1
@@ -968,7 +998,13 @@ alone, so the 1,636 SRAM data, address and control inputs
 time, and the address and write-data paths, which are short, give it up.
 
 The AXI, video and event port registers lie within 30 ps of their clock's mean
-arrival. Clock gates (``dpc_clock_gate``, ICG cells with the test enable from
+arrival. The tree reaches the free-running registers, among them every port
+register, about 40 ps before the gated ones, which are the majority and set the
+mean. After the tree, each leaf net whose port registers arrive more than
+20 ps early at either corner gets a trim buffer that drives those registers
+alone, and the step repeats until none is left (``flow/port_clocks.tcl``).
+
+Clock gates (``dpc_clock_gate``, ICG cells with the test enable from
 ``scan_en``) stop each fetcher, each blend stage, the partial-frame buffer, the
 ring packet register, and the shadow, active and timing sets while they are
 idle.
@@ -988,6 +1024,17 @@ only a QN output, so each flop inverts the shifted data and a chain of odd
 length inverts it end to end. In ``scan_shift`` both clocks run at 10 ns and
 ``scan_en`` opens all clock gates. Until the chains are stitched,
 ``scan_out`` is tied low in the RTL.
+
+A chain is cut from the serpentine order by count, and its flops are then
+grouped by clock gate: one free-running flop first, then the flops behind each
+gate, then the other free-running flops. A gated branch arrives later than the
+free tree, and a shift from a later clock to an earlier one needs no hold
+buffer, so only the step after the first flop and the steps between gate
+groups can need one. Both ends of a chain are then free-running flops, like the
+other port registers. Each ``scan_out`` is driven through an AND gate with
+``scan_mode``, so in functional mode the scan ports are constant (the scan
+inputs by case analysis) and the last flop of each chain is no port
+register.
 
 Cell list and threshold voltages
 --------------------------------

@@ -33,6 +33,7 @@ module dpc_config
 
   input  logic                vblank_toggle,
   input  logic                vblank_timing_taken,
+  input  logic                picture_fault,
   input  logic                start_req_toggle,
   input  logic                start_req_frame,
   output logic                answer_toggle,
@@ -322,6 +323,10 @@ module dpc_config
             psr_count <= psr_count + 8'd1;
           end
         end
+      end
+
+      if (picture_fault) begin
+        psr_count <= 8'd0;
       end
 
       unique case (step)

@@ -17,6 +17,8 @@ module dpc_event_router
   input  logic              event_clear,
   input  logic [11:0]       event_clear_mask,
 
+  output logic              picture_fault,
+
   output logic              host_irq,
   output logic [7:0]        host_prio,
   output logic [3:0]        host_src,
@@ -49,7 +51,10 @@ module dpc_event_router
 
   assign toggle_edge = cross_rst ? 3'b000 : toggle_synced ^ toggle_seen;
 
-  // pending bits
+  // underflow and line late restart the count of clean repeats
+  assign picture_fault = toggle_edge[1] | toggle_edge[2];
+
+  // occurrence counts
   logic [EVENTS-1:0] raised;
   logic [EVENTS-1:0] cleared;
   logic [EVENTS-1:0] pending;
@@ -63,13 +68,26 @@ module dpc_event_router
 
   assign cleared = event_clear ? event_clear_mask : '0;
 
-  // a set wins over a clear in the same cycle
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      pending <= '0;
-    end else begin
-      pending <= (pending & ~cleared) | raised;
+  // a clear takes an occurrence held before the cycle, so a set in the same cycle stays
+  for (genvar i = 0; i < EVENTS; i++) begin : g_count
+    logic [1:0] count;
+    logic       removed;
+
+    assign removed = cleared[i] & (count != 2'd0);
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        count <= 2'd0;
+      end else if (raised[i] && !removed) begin
+        if (count != 2'd3) begin
+          count <= count + 2'd1;
+        end
+      end else if (removed && !raised[i]) begin
+        count <= count - 2'd1;
+      end
     end
+
+    assign pending[i] = count != 2'd0;
   end
 
   // priorities and targets
@@ -171,6 +189,24 @@ module dpc_event_router
     logic [1:0]        stage1_result;
     logic [3:0]        stage2_result;
     logic [5:0]        stage3_result;
+    logic              clear_hit;
+    logic [1:0]        mute_count;
+    logic              quiet;
+
+    // outputs read 0 while a clear passes the arbitration, so an occurrence left behind
+    // gives a new rising edge on irq
+    assign clear_hit = (cleared & ~(source_target ^ {EVENTS{1'(t)}})) != '0;
+    assign quiet = clear_hit | (mute_count != 2'd0);
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        mute_count <= 2'd0;
+      end else if (clear_hit) begin
+        mute_count <= 2'd3;
+      end else if (mute_count != 2'd0) begin
+        mute_count <= mute_count - 2'd1;
+      end
+    end
 
     // priority 0 masks a source
     always_comb begin
@@ -206,9 +242,9 @@ module dpc_event_router
         stage3_contenders <= survivors(stage2_contenders, stage2_pair, best2);
         stage3_result <= {stage2_result, best2};
 
-        irq[t] <= stage3_contenders != '0;
-        prio[t] <= {stage3_result, best3};
-        src[t] <= lowest_source(winners);
+        irq[t] <= ~quiet & (stage3_contenders != '0);
+        prio[t] <= quiet ? 8'd0 : {stage3_result, best3};
+        src[t] <= quiet ? 4'd0 : lowest_source(winners);
       end
     end
   end

@@ -209,6 +209,7 @@ module multihull_dpc
   logic                ev_repeat;
   logic                ev_psr_entry;
   logic                ev_psr_exit;
+  logic                picture_fault;
   logic                ev_damage_overflow;
   logic                ev_timing_taken;
 
@@ -241,6 +242,7 @@ module multihull_dpc
     .frame_last_line     (frame_last_line),
     .vblank_toggle       (vblank_toggle),
     .vblank_timing_taken (vblank_timing_taken),
+    .picture_fault       (picture_fault),
     .start_req_toggle    (start_req_toggle),
     .start_req_frame     (start_req_frame),
     .answer_toggle       (answer_toggle),
@@ -476,6 +478,7 @@ module multihull_dpc
     .event_target     (event_target),
     .event_clear      (event_clear),
     .event_clear_mask (event_clear_mask),
+    .picture_fault    (picture_fault),
     .host_irq         (evt_host_irq),
     .host_prio        (evt_host_prio),
     .host_src         (evt_host_src),

@@ -38,6 +38,10 @@ module multihull_dpc_tb;
   localparam timing_set_t WIDE_TIMING = '{
     hactive: 256, htotal: 288, hsync_start: 264, hsync_width: 8, vactive: 16, vtotal_min: 20,
     vtotal_max: 26, vsync_start: 17, vsync_width: 2, vrr_lead: 4, psr_frames: 0};
+  localparam timing_set_t LATE_TIMING = '{
+    hactive: 256, htotal: 288, hsync_start: 264, hsync_width: 8, vactive: 16, vtotal_min: 24,
+    vtotal_max: 30, vsync_start: 17, vsync_width: 2, vrr_lead: 6, psr_frames: 0};
+  localparam int LATE_STALL_LINE = 9;
   localparam timing_set_t NARROW_TIMING = '{
     hactive: 1, htotal: 16, hsync_start: 4, hsync_width: 2, vactive: 24, vtotal_min: 44,
     vtotal_max: 48, vsync_start: 25, vsync_width: 2, vrr_lead: 16, psr_frames: 0};
@@ -170,30 +174,30 @@ module multihull_dpc_tb;
   endfunction
 
   // run state
-  timing_set_t timing = SMALL_TIMING;
-  realtime line_period = 80 * 2.857;
-  longint core_cycle = 0;
+  timing_set_t timing;
+  realtime line_period;
+  longint core_cycle;
 
   // configurations, index 0 is the reset set
   frame_set_t configs [MAX_CONFIGS];
-  int config_count = 1;
-  frame_set_t shadow = '0;
+  int config_count;
+  frame_set_t shadow;
 
   // ring writer
   logic [255:0] ring_queue [$];
-  int ring_pushed = 0;
-  int ring_written = 0;
+  int ring_pushed;
+  int ring_written;
   int slot_config [int];
 
   // ring reader mirror
-  int ring_executed = 0;
-  int ring_pointer = 0;
-  bit ring_phase = 1;
-  int ring_outstanding = 0;
-  bit ring_retry = 0;
-  longint ring_last_request = -100000;
-  longint ring_last_beat = 0;
-  realtime ring_hold_until = 0;
+  int ring_executed;
+  int ring_pointer;
+  bit ring_phase;
+  int ring_outstanding;
+  bit ring_retry;
+  longint ring_last_request;
+  longint ring_last_beat;
+  realtime ring_hold_until;
   realtime slot_time [int];
 
   // memory model
@@ -207,142 +211,153 @@ module multihull_dpc_tb;
 
   burst_t bursts [16][$];
   longint last_ready [16];
-  int latency_min = 100;
-  int latency_max = 500;
-  int late_latency [16] = '{default: 0};
-  int stall_percent = 0;
-  int stall_left = 0;
-  bit memory_stall = 0;
-  bit arready_block = 0;
+  int latency_min;
+  int latency_max;
+  int late_latency [16];
+  int stall_percent;
+  int stall_left;
+  bit memory_stall;
+  bit arready_block;
   logic [1:0] error_once [logic [34:0]];
-  int ring_error_slot = -1;
-  logic [1:0] ring_error_resp = 2'b11;
-  int hold_slot = -1;
-  realtime hold_until = 0;
-  bit ar_waiting = 0;
-  logic [63:0] ar_held = 0;
-  logic [39:0] ar_held_address = 0;
-  int cycles_out_of_reset = 0;
-  int beats_waiting = 0;
-  bit arready_was_low = 0;
-  bit quiet_planes = 0;
+  int ring_error_slot;
+  logic [1:0] ring_error_resp;
+  int hold_slot;
+  realtime hold_until;
+  bit ar_waiting;
+  logic [63:0] ar_held;
+  logic [39:0] ar_held_address;
+  int cycles_out_of_reset;
+  int beats_waiting;
+  bit arready_was_low;
+  bit quiet_planes;
 
   // request record for the throughput figure
   // one queue for all planes, because Verilator 5.046 let the queues of an
   // array of queues share their contents
-  bit record_requests = 0;
+  bit record_requests;
   int request_plane [$];
   longint request_cycle [$];
   logic [39:0] request_address [$];
 
-  // event model
-  bit         event_pending [SOURCES];
-  bit         event_unknown [SOURCES];
-  bit         event_before [SOURCES];
+  // event model, each count known to lie between its low and high bound
+  int         event_low [SOURCES];
+  int         event_high [SOURCES];
+  bit         event_open [SOURCES];
+  bit         event_last_raise [SOURCES];
   realtime    event_settle [SOURCES];
+  realtime    event_change [SOURCES];
   logic [7:0] event_priority [SOURCES];
   logic [7:0] event_priority_old [SOURCES];
   bit         event_target [SOURCES];
   bit         event_target_old [SOURCES];
   realtime    event_setting_settle [SOURCES];
-  realtime    event_check_from = 1.0e18;
-  realtime    pixel_events_lost_until = 0;
+  realtime    event_check_from;
+  realtime    pixel_events_lost_until;
   bit         event_reported [2];
+  realtime    event_mute_until [2];
 
   // start decision
   typedef enum int {DECIDE_NONE, DECIDE_OPEN, DECIDE_FLIP, DECIDE_REPEAT, DECIDE_EITHER, DECIDE_UNKNOWN} decision_e;
   typedef enum int {KIND_NONE, KIND_NORMAL, KIND_PSR, KIND_SU} frame_kind_e;
 
-  decision_e decision = DECIDE_UNKNOWN;
-  int decision_config = -1;
-  realtime decision_time = 0;
-  int pending_config = -1;
-  realtime pending_time = 0;
-  int held_flip = -1;
-  bit held_timing = 0;
-  bit timing_waiting = 0;
+  decision_e decision;
+  int decision_config;
+  realtime decision_time;
+  int pending_config;
+  realtime pending_time;
+  int held_flip;
+  bit held_timing;
+  bit timing_waiting;
   timing_set_t timing_read;
   timing_set_t timing_sent;
   timing_set_t timing_before;
-  int timing_switch = 0;
-  bit syncs_either = 0;
-  realtime timing_request_time = 0;
-  int active_config = 0;
-  int candidate_base = 0;
-  int newest_flip = 0;
-  bit psr_mode = 0;
-  int repeats_in_row = 0;
-  bit compose_late = 0;
+  int timing_switch;
+  bit syncs_either;
+  realtime timing_request_time;
+  int active_config;
+  int candidate_base;
+  int newest_flip;
+  bit psr_mode;
+  int repeats_in_row;
+  int repeats_least;
+  int vblank_count;
 
   // video tracker
-  bit anchored = 0;
-  int h = 0;
-  int v = 0;
-  frame_kind_e frame_kind = KIND_NONE;
-  realtime frame_start = 0;
-  realtime vblank_time = 0;
-  realtime request_time = 0;
-  bit vblank_done = 1;
-  bit request_done = 1;
-  bit frame_valid = 0;
-  int frame_number = 0;
-  decision_e frame_decision = DECIDE_NONE;
-  bit frame_psr_start = 0;
-  bit frame_resolved = 1;
-  bit frame_failed = 0;
-  bit frame_long_reported = 0;
-  bit frame_dark = 0;
-  realtime dark_from = 0;
-  int band_first = 0;
-  int band_last = 0;
+  bit anchored;
+  int h;
+  int v;
+  frame_kind_e frame_kind;
+  realtime frame_start;
+  realtime vblank_time;
+  realtime request_time;
+  bit vblank_done;
+  bit request_done;
+  bit frame_valid;
+  int frame_number;
+  decision_e frame_decision;
+  bit frame_psr_start;
+  bit frame_resolved;
+  bit frame_failed;
+  bit frame_long_reported;
+  bit frame_dark;
+  realtime dark_from;
+  int band_first;
+  int band_last;
   int candidate_config [MAX_CANDIDATES];
-  int candidate_count = 0;
-  logic [MAX_CANDIDATES-1:0] candidate_alive = '0;
+  int candidate_count;
+  logic [MAX_CANDIDATES-1:0] candidate_alive;
   logic [59:0] expected_line [MAX_CANDIDATES][MAX_PAIRS];
-  bit line_shown = 0;
-  bit line_black = 0;
-  bit frame_late = 0;
-  bit allow_underflow = 0;
-  realtime underflow_allowed_until = 0;
-  int underflow_from_line = 0;
-  realtime underflow_seen = 0;
-  int underflow_lines = 0;
-  int clean_lines = 0;
-  int pix_reset_cycles = 0;
-  bit last_psr = 0;
-  bit last_su = 0;
-  bit link_hold = 0;
-  int hold_cycles = 0;
-  bit hold_reported = 0;
+  bit line_shown;
+  bit line_black;
+  bit frame_late;
+  bit frame_underflow;
+  int black_line_last;
+  bit allow_underflow;
+  realtime underflow_allowed_until;
+  int underflow_from_line;
+  realtime underflow_seen;
+  int underflow_lines;
+  int clean_lines;
+  int pix_reset_cycles;
+  bit last_psr;
+  bit last_su;
+  bit link_hold;
+  int hold_cycles;
+  bit hold_reported;
   event frame_started;
 
   // event model operations
   function automatic void event_reset();
     for (int s = 0; s < SOURCES; s++) begin
-      event_pending[s] = 0;
-      event_unknown[s] = 0;
-      event_before[s] = 0;
+      event_low[s] = 0;
+      event_high[s] = 0;
+      event_open[s] = 0;
+      event_last_raise[s] = 0;
       event_settle[s] = 0;
+      event_change[s] = 0;
       event_priority[s] = 0;
       event_priority_old[s] = 0;
       event_target[s] = 0;
       event_target_old[s] = 0;
       event_setting_settle[s] = 0;
     end
+    event_mute_until = '{0, 0};
   endfunction
 
+  function automatic int saturate(int count);
+    return (count > 3) ? 3 : ((count < 0) ? 0 : count);
+  endfunction
+
+  // a clear still in flight may land after the event, so the event may be the one it removes
   function automatic void event_raise(int source, realtime settle);
-    if (event_unknown[source]) begin
-      event_unknown[source] = 0;
-      event_pending[source] = 1;
-      event_settle[source] = settle;
-    end else if (!event_pending[source] && $realtime < event_settle[source]) begin
-      event_unknown[source] = 1;
-      event_before[source] = 0;
-    end else if (!event_pending[source]) begin
-      event_pending[source] = 1;
-      event_settle[source] = settle;
-    end
+    bit race;
+    race = $realtime < event_change[source] && !event_last_raise[source];
+    if (event_low[source] == 0 && settle > event_settle[source]) event_settle[source] = settle;
+    if (!race) event_low[source] = saturate(event_low[source] + 1);
+    event_high[source] = saturate(event_high[source] + 1);
+    event_open[source] = 0;
+    event_last_raise[source] = 1;
+    if (settle > event_change[source]) event_change[source] = settle;
   endfunction
 
   function automatic void pixel_event(int source, realtime settle);
@@ -350,39 +365,68 @@ module multihull_dpc_tb;
     else event_raise(source, settle);
   endfunction
 
-  function automatic void event_clear(int source, realtime settle);
-    if (event_unknown[source]) begin
-      event_unknown[source] = 0;
-      event_pending[source] = 0;
-      event_settle[source] = settle;
-    end else if (event_pending[source] && $realtime < event_settle[source]) begin
-      event_unknown[source] = 1;
-      event_before[source] = 0;
-    end else if (event_pending[source]) begin
-      event_pending[source] = 0;
-      event_settle[source] = settle;
-    end
+  // the router counts every occurrence, so after the first one in an episode the count is open up to 3
+  function automatic void event_raise_some(int source, realtime settle);
+    if (event_low[source] == 0 && settle > event_settle[source]) event_settle[source] = settle;
+    if (event_low[source] == 0) event_low[source] = 1;
+    event_high[source] = 3;
+    event_open[source] = 0;
+    event_last_raise[source] = 1;
+    if (settle > event_change[source]) event_change[source] = settle;
   endfunction
 
+  function automatic void event_clear(int source, realtime settle);
+    bit race;
+    race = $realtime < event_change[source] && event_last_raise[source];
+    if (event_low[source] <= 1 && event_high[source] >= 1 && settle > event_settle[source]) event_settle[source] = settle;
+    event_low[source] = saturate(event_low[source] - 1);
+    if (!race) event_high[source] = saturate(event_high[source] - 1);
+    event_open[source] = 0;
+    event_last_raise[source] = 0;
+    if (settle > event_change[source]) event_change[source] = settle;
+  endfunction
+
+  // one occurrence that may or may not have happened, settled later by event_resolve
   function automatic void event_maybe(int source);
-    if (!event_unknown[source]) begin
-      event_unknown[source] = 1;
-      event_before[source] = event_pending[source];
-    end
+    if (event_open[source]) return;
+    event_open[source] = 1;
+    event_high[source] = saturate(event_high[source] + 1);
+  endfunction
+
+  function automatic void event_maybe_many(int source);
+    event_high[source] = 3;
+  endfunction
+
+  function automatic void event_unsure(int source);
+    event_low[source] = saturate(event_low[source] - 1);
+    event_high[source] = saturate(event_high[source] + 1);
+    event_open[source] = 0;
   endfunction
 
   function automatic void event_resolve(int source, bit happened);
-    if (!event_unknown[source]) return;
-    event_unknown[source] = 0;
-    event_pending[source] = happened | event_before[source];
-    event_settle[source] = $realtime;
+    if (!event_open[source]) return;
+    event_open[source] = 0;
+    if (happened) event_low[source] = saturate(event_low[source] + 1);
+    else if (event_high[source] > event_low[source]) event_high[source]--;
   endfunction
 
+  // a value seen at the outputs narrows the count, unless it contradicts a known count
   function automatic void event_learn(int source, bit value);
-    if (!event_unknown[source]) return;
-    event_unknown[source] = 0;
-    event_pending[source] = value;
-    event_settle[source] = $realtime;
+    if (value && event_high[source] == 0) return;
+    if (!value && event_low[source] > 0) return;
+    event_open[source] = 0;
+    if (value) begin
+      if (event_low[source] == 0) event_low[source] = 1;
+    end else begin
+      event_high[source] = 0;
+    end
+  endfunction
+
+  // an underflow may have cleared the repeat count without a black pair that the bench saw
+  function automatic void underflow_possible();
+    event_maybe_many(SOURCE_UNDERFLOW);
+    event_maybe_many(SOURCE_LINE_LATE);
+    repeats_least = 0;
   endfunction
 
   function automatic void event_setting(int source, logic [7:0] level, bit target, realtime settle);
@@ -406,6 +450,7 @@ module multihull_dpc_tb;
     int combinations;
     realtime now;
     now = $realtime;
+    if (now < event_mute_until[target] && irq === 1'b0 && level === 8'd0 && source === 4'd0) return 1;
     fixed_priority = 0;
     fixed_source = 0;
     free_count = 0;
@@ -417,8 +462,8 @@ module multihull_dpc_tb;
       bit pending_low;
       bit pending_high;
       bit changing;
-      pending_high = event_unknown[s] || now < event_settle[s] || event_pending[s];
-      pending_low = event_unknown[s] || now < event_settle[s] || !event_pending[s];
+      pending_high = event_high[s] > 0 || now < event_settle[s];
+      pending_low = event_low[s] == 0 || now < event_settle[s];
       changing = now < event_setting_settle[s];
       count = 0;
       can_be_off = pending_low;
@@ -492,18 +537,33 @@ module multihull_dpc_tb;
     end else event_reported[1] = 0;
   endfunction
 
+  // a clear sets the outputs of each target that owns a named source to 0 for four cycles
+  function automatic void event_mute(bit target);
+    realtime mute_end;
+    mute_end = after_cycles($realtime, EXECUTE_CYCLES + ROUTER_CYCLES + 4);
+    if (mute_end > event_mute_until[target]) event_mute_until[target] = mute_end;
+  endfunction
+
   // start decision model
   function automatic realtime after_cycles(realtime t, int n);
     return t + n * core_period;
   endfunction
 
+  // repeats_least and repeats_in_row bound the count, which may have been cleared by an underflow the bench did not see
   function automatic bit psr_entry_due();
+    return !psr_mode && timing.psr_frames != 0 && repeats_least >= int'(timing.psr_frames);
+  endfunction
+
+  function automatic bit psr_entry_possible();
     return !psr_mode && timing.psr_frames != 0 && repeats_in_row >= int'(timing.psr_frames);
   endfunction
 
   function automatic void take_flip(int config_index, realtime t);
     realtime settle;
     settle = after_cycles(t, EXECUTE_CYCLES + ROUTER_CYCLES + 4);
+
+    // a compositor still busy after an underflow abandons its frame before the take
+    if (frame_underflow) settle = settle + 2 * line_period;
     decision = DECIDE_FLIP;
     decision_config = config_index;
     decision_time = t;
@@ -561,6 +621,7 @@ module multihull_dpc_tb;
 
   function automatic void vblank_reached(realtime t);
     realtime settle;
+    vblank_count++;
     settle = after_cycles(t, CROSSING_CYCLES + ROUTER_CYCLES + 3);
     pixel_event(SOURCE_VBLANK, settle);
     if (frame_kind == KIND_SU) begin
@@ -584,9 +645,11 @@ module multihull_dpc_tb;
       decision = DECIDE_REPEAT;
       decision_time = t;
       if (psr_mode) event_maybe(SOURCE_REPEAT);
-      else if (psr_entry_due() && compose_late) event_maybe(SOURCE_PSR_ENTRY);
       else if (psr_entry_due()) event_raise(SOURCE_PSR_ENTRY, settle);
-      else event_raise(SOURCE_REPEAT, settle);
+      else if (psr_entry_possible()) begin
+        event_maybe(SOURCE_PSR_ENTRY);
+        event_maybe(SOURCE_REPEAT);
+      end else event_raise(SOURCE_REPEAT, settle);
     end else if (decision == DECIDE_FLIP && decision_time >= t - core_cycles(DECISION_MARGIN)) begin
       either_decision(decision_config, decision_time);
       pending_config = decision_config;
@@ -620,7 +683,11 @@ module multihull_dpc_tb;
       end
       OPCODE_EVENT_CLEAR: begin
         for (int s = 0; s < SOURCES; s++)
-          if (data[16 + s]) event_clear(s, settle);
+          if (data[16 + s]) begin
+            event_clear(s, settle);
+            event_mute(event_target[s]);
+            if ($realtime < event_setting_settle[s]) event_mute(event_target_old[s]);
+          end
       end
       OPCODE_FLIP: begin
         if (!slot_config.exists(slot)) fail($sformatf("ring slot %0d holds a FLIP the bench did not write", slot));
@@ -673,6 +740,17 @@ module multihull_dpc_tb;
     return 0;
   endfunction
 
+  // bursts of an abandoned frame may still be returning
+  realtime abandon_until;
+
+  function automatic bit now_abandoned();
+    return $realtime < abandon_until;
+  endfunction
+
+  function automatic void frame_abandoned();
+    abandon_until = $realtime + 2 * timing.vtotal_max * line_period;
+  endfunction
+
   // address channel
   function automatic void accept_request();
     int id;
@@ -691,7 +769,8 @@ module multihull_dpc_tb;
       if (quiet_planes) fail($sformatf("plane %0d request at %h in self-refresh", id, axi_araddr));
       if (!fetch_expected(id, axi_araddr)) fail($sformatf("plane %0d request at %h lies outside the plane's shown lines", id, axi_araddr));
       burst.beats = 2;
-      if (bursts[id].size() >= 96) fail($sformatf("plane %0d has more than 96 bursts outstanding", id));
+      if (bursts[id].size() >= ((now_abandoned()) ? 128 : 96))
+        fail($sformatf("plane %0d has more than %0d bursts outstanding", id, now_abandoned() ? 128 : 96));
       if (record_requests) begin
         request_plane.push_back(id);
         request_cycle.push_back(core_cycle);
@@ -971,7 +1050,7 @@ module multihull_dpc_tb;
       high = late + timing.vrr_lead + 1;
       if (low < int'(timing.vtotal_min)) low = timing.vtotal_min;
       if (high < int'(timing.vtotal_min)) high = timing.vtotal_min;
-      if (high > int'(timing.vtotal_max)) high = timing.vtotal_max;
+      if (high > int'(timing.vtotal_max) || frame_underflow) high = timing.vtotal_max;
     end else if (how == DECIDE_REPEAT) low = timing.vtotal_max;
     else if (how == DECIDE_EITHER) low = timing.vtotal_max - 1;
     if (lines < low || lines > high)
@@ -1001,8 +1080,13 @@ module multihull_dpc_tb;
       event_resolve(SOURCE_FLIP, flipped);
       if (flipped && pending_config == config_index) pending_config = -1;
     end
-    if (flipped) repeats_in_row = 0;
-    else if (frame_kind == KIND_NORMAL) repeats_in_row++;
+    if (flipped) begin
+      repeats_in_row = 0;
+      repeats_least = 0;
+    end else if (frame_kind == KIND_NORMAL && !frame_underflow) begin
+      repeats_in_row++;
+      if (frame_decision != DECIDE_UNKNOWN) repeats_least++;
+    end
     active_config = config_index;
     frame_resolved = 1;
   endfunction
@@ -1013,9 +1097,11 @@ module multihull_dpc_tb;
     bit may_flip;
     bit may_repeat;
     bit unknown;
+    bit psr_either;
     if (frame_valid) check_frame_length(v + 1, frame_start, decision, decision_time);
     flip_kind = psr_mode ? KIND_SU : KIND_NORMAL;
     repeat_kind = psr_mode ? KIND_PSR : (psr_entry_due() ? KIND_PSR : KIND_NORMAL);
+    psr_either = psr_entry_possible() && !psr_entry_due();
     may_flip = decision inside {DECIDE_FLIP, DECIDE_EITHER};
     may_repeat = decision inside {DECIDE_REPEAT, DECIDE_EITHER};
     unknown = decision == DECIDE_UNKNOWN;
@@ -1023,7 +1109,7 @@ module multihull_dpc_tb;
       fail($sformatf("frame %0d started with no start decision", frame_number + 1));
       unknown = 1;
     end
-    if (!unknown && !(may_flip && kind == flip_kind) && !(may_repeat && kind == repeat_kind))
+    if (!unknown && !(may_flip && kind == flip_kind) && !(may_repeat && (kind == repeat_kind || (psr_either && kind == KIND_PSR))))
       fail($sformatf("frame %0d is %s, decision %s expects %s", frame_number + 1, kind.name(), decision.name(),
                      may_flip ? flip_kind.name() : repeat_kind.name()));
     if (unknown && kind != KIND_NORMAL) fail($sformatf("frame %0d is %s after a reset", frame_number + 1, kind.name()));
@@ -1042,6 +1128,7 @@ module multihull_dpc_tb;
     frame_long_reported = 0;
     frame_dark = 0;
     frame_late = 0;
+    frame_underflow = 0;
     frame_resolved = 0;
     vblank_time = start + timing.vactive * line_period;
     request_time = start + (timing.vtotal_max - timing.vrr_lead) * line_period;
@@ -1057,10 +1144,16 @@ module multihull_dpc_tb;
     end
     decision = DECIDE_NONE;
 
+    // a repeat where self-refresh was possible tells whether the count had been cleared
+    if (frame_decision == DECIDE_REPEAT && psr_either) begin
+      event_resolve(SOURCE_PSR_ENTRY, kind == KIND_PSR);
+      event_resolve(SOURCE_REPEAT, kind != KIND_PSR);
+    end
+    if (may_repeat && psr_either && kind == KIND_NORMAL) repeats_in_row = int'(timing.psr_frames) - 1;
+
     if (kind == KIND_PSR) begin
       psr_mode = 1;
       resolve_frame(active_config);
-      if (compose_late) event_resolve(SOURCE_PSR_ENTRY, !frame_psr_start);
     end
     if (kind == KIND_SU) begin
       if (candidate_count == 0) add_candidate(newest_flip);
@@ -1117,8 +1210,14 @@ module multihull_dpc_tb;
       if (allow_underflow && vid_data === 60'h0 && $realtime < underflow_allowed_until && v >= underflow_from_line) begin
         line_black = 1;
         frame_late = 1;
+        frame_underflow = 1;
+        black_line_last = v;
+        frame_abandoned();
+        repeats_in_row = 0;
+        repeats_least = 0;
         underflow_lines++;
-        event_raise(SOURCE_UNDERFLOW, after_cycles($realtime, CROSSING_CYCLES + ROUTER_CYCLES + 3));
+        event_raise_some(SOURCE_UNDERFLOW, after_cycles($realtime, CROSSING_CYCLES + ROUTER_CYCLES + 3));
+        event_maybe_many(SOURCE_LINE_LATE);
         if (verbose) $display("%0.1f ns: frame %0d line %0d black from pair %0d", $realtime, frame_number, v, h);
         if (underflow_seen == 0) underflow_seen = $realtime;
         if (!frame_resolved && $countones(candidate_alive) == 1)
@@ -1183,6 +1282,17 @@ module multihull_dpc_tb;
     prepare_line();
   endfunction
 
+  function automatic void go_dark();
+    if (link_hold) return;
+    anchored = 0;
+    link_hold = 1;
+    hold_cycles = 0;
+    hold_reported = 0;
+    frame_kind = KIND_NONE;
+    vblank_done = 1;
+    request_done = 1;
+  endfunction
+
   function automatic void pixel_step();
     bit expect_de;
     bit expect_psr;
@@ -1198,6 +1308,9 @@ module multihull_dpc_tb;
       return;
     end
     pix_reset_cycles = 0;
+
+    // a pix_clk edge can come between dark_from and the core edge that ends the grace
+    if (anchored && frame_dark && $realtime >= dark_from) go_dark();
 
     // held in vblank after a reset until the link comes up
     if (!anchored && link_hold) begin
@@ -1392,8 +1505,18 @@ module multihull_dpc_tb;
     wait_shown(index);
   endtask
 
+  int refill_index;
+
+  // timing set, event settings and a frame, written before the reader restarts at slot 0
+  function automatic int queue_after_core_reset();
+    void'(ring_push(timing_packet(timing)));
+    queue_event(SOURCE_TIMING, 250, 1);
+    queue_event(SOURCE_FLIP, 20, 0);
+    return queue_frame(full_screen_frame(config_count));
+  endfunction
+
   // the link also goes down, since the core sends its reset timing set to the generator when it leaves reset
-  task automatic core_reset_pulse(int cycles, int delay = 0);
+  task automatic core_reset_pulse(int cycles, int delay = 0, realtime release_phase = 0.4, bit refill = 0);
     arready_block = 1;
     forever begin
       @(posedge core_clk);
@@ -1422,16 +1545,19 @@ module multihull_dpc_tb;
     held_flip = -1;
     held_timing = 0;
     timing_waiting = 0;
+    repeats_in_row = 0;
+    repeats_least = 0;
     vid_link_ready = 0;
     decision = DECIDE_UNKNOWN;
     frame_dark = 1;
     dark_from = $realtime + 8 * PIX_PERIOD;
+    if (refill) refill_index = queue_after_core_reset();
 
     // a short pulse ends before the pixel side has gone dark
     fork
       begin
         repeat (cycles) @(posedge core_clk);
-        #0.4;
+        #(release_phase);
         arready_block = 0;
         core_rst_n = 1;
         event_check_from = after_cycles($realtime, ROUTER_CYCLES + 3);
@@ -1440,38 +1566,45 @@ module multihull_dpc_tb;
       end
       begin
         while ($realtime < dark_from) @(posedge core_clk);
-        anchored = 0;
-        link_hold = 1;
-        hold_cycles = 0;
-        hold_reported = 0;
-        frame_kind = KIND_NONE;
-        vblank_done = 1;
-        request_done = 1;
+        go_dark();
       end
     join
   endtask
 
   // the link is held down until the resent timing set is taken, because a generator that counts on
   // its reset timing would run a whole 1,800-line frame first
-  task automatic pix_reset_pulse(int cycles, realtime offset = 0.2);
+  task automatic pix_reset_pulse(int cycles, realtime offset = 0.2, realtime release_phase = -1.0);
     @(negedge pix_clk);
     #(offset);
     pix_rst_n = 0;
     vid_link_ready = 0;
+    frame_abandoned();
     #0.001;
     if (vid_de !== 1'b0) fail("vid_de still high in the cycle in which pix_rst_n fell");
     for (int s = 0; s < SOURCES; s++)
-      if ($realtime < event_settle[s]) event_maybe(s);
+      if ($realtime < event_change[s]) event_unsure(s);
     event_maybe(SOURCE_TIMING);
+    repeats_least = 0;
     anchored = 0;
     frame_kind = KIND_NONE;
     vblank_done = 1;
     request_done = 1;
     decision = DECIDE_UNKNOWN;
     repeat (cycles) @(posedge pix_clk);
-    @(negedge pix_clk);
-    #(offset + 0.1);
+    if (release_phase >= 0) begin
+      @(posedge pix_clk);
+      #(release_phase);
+    end else begin
+      @(negedge pix_clk);
+      #(offset + 0.1);
+    end
     pix_rst_n = 1;
+
+    // the core sends its last timing set again, and the held generator takes it at once
+    if (timing_waiting) begin
+      timing = timing_sent;
+      timing_waiting = 0;
+    end
     link_hold = 1;
     hold_cycles = 0;
     hold_reported = 0;
@@ -1783,21 +1916,26 @@ module multihull_dpc_tb;
     wait_frame();
   endtask
 
-  // plane data for the last repeat comes so late that the compositor is still busy when self-refresh
-  // is decided, so the frame is abandoned before the answer
+  // plane data for the last repeat comes so late that the frame underflows and the compositor is still
+  // busy at the next decision, which must then repeat the frame instead of entering self-refresh
   task automatic enter_while_composing();
+    int late_frame;
     while (!(frame_kind == KIND_NORMAL && frame_resolved && repeats_in_row == int'(timing.psr_frames) - 1))
       @(posedge pix_clk);
     wait_line(timing.vactive);
     for (int p = 0; p < PLANES; p++) late_latency[p] = 7000;
-    compose_late = 1;
     allow_underflow = 1;
     underflow_allowed_until = 1.0e18;
     underflow_seen = 0;
+    wait_frame();
+    late_frame = frame_number;
+    wait_line(timing.vactive);
+    for (int p = 0; p < PLANES; p++) late_latency[p] = 0;
     while (!psr_mode) wait_frame();
     if (underflow_seen == 0) fail("plane data 7000 cycles late caused no underflow in the last repeated frame");
-    for (int p = 0; p < PLANES; p++) late_latency[p] = 0;
-    compose_late = 0;
+    else if (frame_number < late_frame + 1 + int'(timing.psr_frames))
+      fail($sformatf("self-refresh from frame %0d, %0d frames after the underflow in frame %0d", frame_number,
+                     frame_number - late_frame, late_frame));
     allow_underflow = 0;
   endtask
 
@@ -1865,7 +2003,7 @@ module multihull_dpc_tb;
     allow_underflow = 1;
     underflow_allowed_until = 1.0e18;
     underflow_seen = 0;
-    event_maybe(SOURCE_LINE_LATE);
+    event_maybe_many(SOURCE_LINE_LATE);
     wait_frame();
     for (int p = 0; p < PLANES; p++) late_latency[p] = 0;
     wait_line(timing.vactive);
@@ -1889,8 +2027,7 @@ module multihull_dpc_tb;
     boot(full_screen_frame(1));
     index = queue_frame(full_screen_frame(2));
     wait_shown(index);
-    event_maybe(SOURCE_UNDERFLOW);
-    event_maybe(SOURCE_LINE_LATE);
+    underflow_possible();
 
     // the panel starves for about 1.5 lines mid-frame
     stall_until_black(1);
@@ -1922,7 +2059,7 @@ module multihull_dpc_tb;
 
     // next frames whole
     wait_frame();
-    queue_event_clear(16'(1 << SOURCE_UNDERFLOW | 1 << SOURCE_LINE_LATE));
+    repeat (3) queue_event_clear(16'(1 << SOURCE_UNDERFLOW | 1 << SOURCE_LINE_LATE));
     index = queue_frame(full_screen_frame(index + 1));
     wait_shown(index);
     wait_frame();
@@ -1940,8 +2077,7 @@ module multihull_dpc_tb;
       wait_line(timing.vactive - 1);
       late_latency[1] = 6000;
       wait_shown(index);
-      event_maybe(SOURCE_UNDERFLOW);
-      event_maybe(SOURCE_LINE_LATE);
+      underflow_possible();
       underflow_from_line = f.planes[1].y;
       underflow_allowed_until = vblank_time;
       wait_line(timing.vactive - 1);
@@ -2060,6 +2196,9 @@ module multihull_dpc_tb;
       realtime moment;
       wait_frame();
       moment = vblank_time;
+
+      // empty the count first, since every frame adds an occurrence
+      repeat (3) queue_event_clear(16'(1 << SOURCE_VBLANK));
       slot = ring_push(event_clear_packet(16'(1 << SOURCE_VBLANK)));
       hold_slot = slot;
       hold_until = core_edge_after(moment) + (offset - 1) * core_period - 0.01;
@@ -2142,28 +2281,500 @@ module multihull_dpc_tb;
     wait_frame();
   endtask
 
-  // watchdog and run selection
-  initial begin
-    realtime limit;
-    void'($value$plusargs("test=%s", test_name));
-    void'($value$plusargs("seed=%d", seed));
-    verbose = $test$plusargs("verbose");
-    random_seed(seed);
-    limit = 400_000.0;
-    if (test_name == "workload") limit = 200_000.0;
-    fork
-      begin
-        #(limit);
-        fail($sformatf("watchdog: run %s did not finish within %0.0f ns", test_name, limit));
-        $finish;
-      end
-    join_none
-  end
+  // outputs are sampled at negative edges, after the registers have changed
+  task automatic expect_event(bit target, int source, int cycles, string what);
+    for (int cycle = 0; cycle < cycles; cycle++) begin
+      @(negedge core_clk);
+      if (target == 0 && evt_host_irq === 1'b1 && evt_host_src === 4'(source)) return;
+      if (target == 1 && evt_dmc_irq === 1'b1 && evt_dmc_src === 4'(source)) return;
+    end
+    fail($sformatf("%s: event %0d not shown at the %s outputs within %0d core cycles", what, source,
+                   target ? "dmc" : "host", cycles));
+  endtask
 
-  initial begin
-    #1;
-    wait_core(2);
-    case (test_name)
+  task automatic expect_video(string what);
+    realtime limit;
+    limit = $realtime + 3 * timing.vtotal_max * line_period;
+    while (!anchored && $realtime < limit) @(posedge pix_clk);
+    if (!anchored) begin
+      fail($sformatf("%s: no video within three frames of the link coming up", what));
+      $finish;
+    end
+  endtask
+
+  task automatic wait_vblank_count(int count);
+    while (vblank_count < count) @(posedge core_clk);
+    wait_core(CROSSING_CYCLES + ROUTER_CYCLES + 4);
+  endtask
+
+  function automatic int bursts_outstanding();
+    int count;
+    count = 0;
+    for (int p = 0; p < PLANES; p++) count += bursts[p].size();
+    return count;
+  endfunction
+
+  // pixel reset alone, released at phases across the pix_clk period, then core reset alone across the
+  // core_clk period, each while frames are being composed
+  task automatic run_reset_phase();
+    int index;
+    int slot;
+    realtime pix_phase [10] = '{0.01, 0.1, 0.4, 0.8, 1.2, 1.6, 2.0, 2.4, 2.75, 2.85};
+    realtime core_phase [5] = '{0.01, 0.2, 0.45, 0.7, 0.99};
+    timing_set_t other;
+    other = SMALL_TIMING;
+    other.hsync_start = 66;
+    other.hsync_width = 7;
+    other.vsync_start = 9;
+    other.vsync_width = 3;
+    other.vtotal_max = 28;
+    latency_min = 100;
+    latency_max = 300;
+    init_run(SMALL_TIMING);
+    queue_event(SOURCE_TIMING, 250, 1);
+    queue_event(SOURCE_FLIP, 20, 0);
+    boot(full_screen_frame(1));
+    index = 1;
+    repeat (3) queue_event_clear(16'(1 << SOURCE_TIMING));
+
+    // odd trials leave a new timing set accepted but not yet taken, which the core must send again
+    for (int trial = 0; trial < 20; trial++) begin
+      bit resend;
+      string what;
+      resend = trial % 2;
+      what = $sformatf("reset_phase: pix_rst_n released %0.2f ns after pix_clk rose", pix_phase[trial / 2]);
+      if (resend) what = {what, ", timing set waiting"};
+      index = queue_frame(full_screen_frame(index + 1));
+      wait_shown(index);
+      if (resend) begin
+        slot = ring_push(timing_packet((timing == SMALL_TIMING) ? other : SMALL_TIMING));
+        while (!slot_time.exists(slot)) @(posedge core_clk);
+      end
+      wait_line(3);
+      if (resend && !timing_waiting) fail($sformatf("%s: the TIMING set was taken before the reset", what));
+      pix_reset_pulse(3 + trial % 3, 0.2 + 0.3 * (trial % 4), pix_phase[trial / 2]);
+      if (resend) begin
+        expect_event(1, SOURCE_TIMING, 200, what);
+        event_resolve(SOURCE_TIMING, 1);
+      end
+      expect_video(what);
+      index = queue_frame(full_screen_frame(index + 1));
+      wait_shown(index);
+      wait_frame();
+      queue_event_clear(16'(1 << SOURCE_TIMING));
+      if (verbose) $display("%s: video resumed", what);
+    end
+
+    // the ring reader answers within a few cycles, so the first TIMING packet meets the crossing resets
+    latency_min = 2;
+    latency_max = 6;
+    for (int trial = 0; trial < 10; trial++) begin
+      string what;
+      what = $sformatf("reset_phase: core_rst_n released %0.2f ns after core_clk rose", core_phase[trial / 2]);
+      index = queue_frame(full_screen_frame(index + 1));
+      wait_shown(index);
+      wait_line(1 + trial % 4);
+      core_reset_pulse((trial % 2) ? 30 : 3, trial % 3, core_phase[trial / 2], 1);
+      index = refill_index;
+      while (!slot_time.exists(0)) @(posedge core_clk);
+      wait_core(150);
+      resume_link();
+      expect_event(1, SOURCE_TIMING, 200, what);
+      event_resolve(SOURCE_TIMING, 1);
+      expect_video(what);
+      wait_shown(index);
+      wait_frame();
+      queue_event_clear(16'(1 << SOURCE_TIMING));
+    end
+    index = queue_frame(full_screen_frame(index + 1));
+    wait_shown(index);
+    wait_frame();
+  endtask
+
+  // the host acknowledges the first flip behind a frame queued ahead, after the second flip was taken
+  task automatic run_late_clear();
+    int index;
+    int first;
+    int second;
+    int clear_slot;
+    int start;
+    frame_set_t f;
+    latency_min = 100;
+    latency_max = 300;
+    init_run(SMALL_TIMING);
+    queue_event(SOURCE_FLIP, 120, 0);
+    queue_event(SOURCE_VBLANK, 90, 1);
+    boot(full_screen_frame(1));
+    index = 1;
+    repeat (3) queue_event_clear(16'(1 << SOURCE_FLIP));
+    wait_ring_idle();
+    wait_core(30);
+    if (evt_host_irq !== 1'b0) fail("late_clear: flip-taken event still pending after three clears");
+
+    // FLIP, next frame's PLANE and DAMAGE, FLIP, a PLANE of the frame after, then the clear
+    wait_frame();
+    first = queue_frame(with_primary(full_screen_frame(index), index + 1));
+    f = with_primary(full_screen_frame(first), first + 1);
+    f.rect_count = 1;
+    f.rects[0] = rect(2, 5);
+    second = queue_frame(f);
+    f.planes[0].base = plane_base(second + 1, 0);
+    queue_plane(0, f.planes[0]);
+    clear_slot = ring_push(event_clear_packet(16'(1 << SOURCE_FLIP)));
+    while (!slot_time.exists(clear_slot)) @(posedge core_clk);
+    if (newest_flip != second || pending_config >= 0 || held_flip >= 0)
+      fail("late_clear: the EVENT_CLEAR was read before the second flip was taken");
+    $display("late_clear: EVENT_CLEAR read %0.1f ns after vblank start, frame %0d", $realtime - vblank_time, frame_number);
+
+    // irq falls for the mute window and rises again for the second occurrence
+    begin
+      int low_from;
+      int high_from;
+      low_from = -1;
+      high_from = -1;
+      for (int cycle = 0; cycle < EXECUTE_CYCLES + ROUTER_CYCLES + 24; cycle++) begin
+        @(negedge core_clk);
+        if (low_from < 0 && evt_host_irq === 1'b0) low_from = cycle;
+        if (low_from >= 0 && high_from < 0 && evt_host_irq === 1'b1) high_from = cycle;
+      end
+      if (low_from < 0) fail("late_clear: evt_host_irq did not fall after the EVENT_CLEAR read behind the second flip");
+      else if (high_from < 0) fail("late_clear: evt_host_irq stayed low after one EVENT_CLEAR, the second flip-taken occurrence was lost");
+      else begin
+        $display("late_clear: evt_host_irq low for %0d core cycles, from %0d cycles after the clear's beat", high_from - low_from, low_from);
+        if (high_from - low_from < 4 || high_from - low_from > 4 + ROUTER_CYCLES)
+          fail($sformatf("late_clear: evt_host_irq low for %0d core cycles after the clear, expected 4", high_from - low_from));
+        if (evt_host_src !== 4'(SOURCE_FLIP) || evt_host_prio !== 8'd120)
+          fail($sformatf("late_clear: host outputs prio %0d src %0d after the mute, expected 120 and 0", evt_host_prio, evt_host_src));
+      end
+    end
+    wait_core(200);
+    if (evt_host_irq !== 1'b1 || evt_host_src !== 4'(SOURCE_FLIP)) fail("late_clear: the second flip-taken occurrence did not stay pending");
+
+    // a second clear removes it
+    clear_slot = ring_push(event_clear_packet(16'(1 << SOURCE_FLIP)));
+    while (!slot_time.exists(clear_slot)) @(posedge core_clk);
+    wait_core(EXECUTE_CYCLES + ROUTER_CYCLES + 4);
+    for (int cycle = 0; cycle < 600; cycle++) begin
+      @(negedge core_clk);
+      if (evt_host_irq !== 1'b0) begin
+        fail($sformatf("late_clear: evt_host_irq high %0d core cycles after the second EVENT_CLEAR", cycle));
+        break;
+      end
+    end
+
+    // four vblank starts saturate the count at 3, and three clears then empty it
+    start = vblank_count + 1;
+    wait_vblank_count(start);
+    repeat (3) queue_event_clear(16'(1 << SOURCE_VBLANK));
+    wait_ring_idle();
+    wait_core(EXECUTE_CYCLES + ROUTER_CYCLES + 8);
+    if (vblank_count != start) fail("late_clear: a vblank start came before the first three clears were done");
+    if (evt_dmc_irq !== 1'b0) fail("late_clear: vblank-start event pending after three clears");
+    start = vblank_count + 4;
+    wait_vblank_count(start);
+    for (int clears = 1; clears <= 3; clears++) begin
+      bit pending;
+      clear_slot = ring_push(event_clear_packet(16'(1 << SOURCE_VBLANK)));
+      while (!slot_time.exists(clear_slot)) @(posedge core_clk);
+      wait_core(EXECUTE_CYCLES + ROUTER_CYCLES + 8);
+      if (vblank_count != start) begin
+        fail("late_clear: a vblank start came before the three clears were done");
+        break;
+      end
+      pending = evt_dmc_irq === 1'b1 && evt_dmc_src === 4'(SOURCE_VBLANK);
+      $display("late_clear: four vblank starts, vblank-start event %s after %0d clears", pending ? "pending" : "cleared", clears);
+      if (pending != (clears < 3))
+        fail($sformatf("late_clear: vblank-start event %s after %0d of three clears", pending ? "pending" : "cleared", clears));
+    end
+
+    index = queue_frame(with_primary(full_screen_frame(second), second + 1));
+    wait_shown(index);
+    wait_frame();
+  endtask
+
+  // planes moved, resized, enabled and disabled against the set of full_screen_frame
+  function automatic frame_set_t moved_frame(int index, int variant);
+    frame_set_t f;
+    int width;
+    width = 2 * timing.hactive;
+    f = '0;
+    if (variant % 2 == 0) begin
+      f.planes[0] = plane(1, plane_base(index, 0), stride_for(width - 40), 40, 0, width - 40, timing.vactive - 1, 255);
+      f.planes[1] = plane(1, plane_base(index, 1), stride_for(200), 250, 4, 200, 9, 90);
+      f.planes[2] = plane(0, plane_base(index, 2), stride_for(300), 17, 2, 300, 12, 255);
+    end else begin
+      f.planes[0] = plane(1, plane_base(index, 0), stride_for(width), 0, 1, width, timing.vactive - 1, 255);
+      f.planes[1] = plane(0, plane_base(index, 1), stride_for(width), 3, 1, width - 10, timing.vactive - 2, 160);
+      f.planes[2] = plane(1, plane_base(index, 2), stride_for(333), 101, 3, 333, 11, 200);
+    end
+    return f;
+  endfunction
+
+  // the generator reaches vblank start with the compositor behind and its bursts held, and a flip pending
+  task automatic run_late_frame();
+    int index;
+    int outstanding;
+    latency_min = 400;
+    latency_max = 500;
+    init_run(LATE_TIMING);
+    boot(full_screen_frame(1));
+    index = 1;
+    for (int round = 0; round < 2; round++) begin
+      index = queue_frame(full_screen_frame(index + 1));
+      wait_shown(index);
+      index = queue_frame(moved_frame(index + 1, round));
+      wait_executed(index);
+      wait_line(LATE_STALL_LINE);
+      allow_underflow = 1;
+      underflow_seen = 0;
+      black_line_last = -1;
+      underflow_allowed_until = vblank_time;
+      memory_stall = 1;
+      while (!vblank_done) @(posedge core_clk);
+      outstanding = bursts_outstanding();
+      $display("late_frame: stall from line %0d, %0d plane bursts outstanding at vblank start, last black line %0d",
+               LATE_STALL_LINE, outstanding, black_line_last);
+      if (black_line_last != int'(timing.vactive) - 1) fail("late_frame: the last line of the frame was not starved");
+      if (outstanding < 24) fail($sformatf("late_frame: only %0d bursts outstanding at vblank start", outstanding));
+      #(line_period);
+      memory_stall = 0;
+      allow_underflow = 0;
+      wait_shown(index);
+      wait_frame();
+    end
+
+    // pixel reset in mid-frame with a flip pending, returns held until the link is up again
+    index = queue_frame(full_screen_frame(index + 1));
+    wait_shown(index);
+    index = queue_frame(moved_frame(index + 1, 0));
+    wait_executed(index);
+    wait_line(timing.vactive / 2);
+    outstanding = bursts_outstanding();
+    $display("late_frame: %0d plane bursts outstanding at the pixel reset", outstanding);
+    if (outstanding < 24) fail($sformatf("late_frame: only %0d bursts outstanding at the pixel reset", outstanding));
+    memory_stall = 1;
+    pix_reset_pulse(4);
+    memory_stall = 0;
+    expect_video("late_frame");
+    wait_shown(index);
+    wait_frame();
+    index = queue_frame(moved_frame(index + 1, 1));
+    wait_shown(index);
+    wait_frame();
+  endtask
+
+  // an underflow in the last repeat before self-refresh puts off the entry by psr_frames clean repeats
+  task automatic run_psr_underflow();
+    int index;
+    int stalled;
+    int lines [2] = '{2, 4};
+    timing_set_t t;
+    t = WIDE_TIMING;
+    t.psr_frames = 2;
+    latency_min = 100;
+    latency_max = 300;
+    init_run(t);
+    queue_event(SOURCE_PSR_ENTRY, 50, 0);
+    queue_event(SOURCE_UNDERFLOW, 40, 1);
+    queue_event(SOURCE_REPEAT, 30, 1);
+    boot(full_screen_frame(1));
+    index = queue_frame(full_screen_frame(2));
+    wait_shown(index);
+    foreach (lines[round]) begin
+      while (!(frame_kind == KIND_NORMAL && frame_resolved && repeats_in_row == int'(timing.psr_frames))) @(posedge pix_clk);
+      stalled = frame_number;
+      allow_underflow = 1;
+      stall_until_black(lines[round]);
+      memory_stall = 0;
+      underflow_allowed_until = vblank_time;
+      wait_frame();
+      if (frame_kind != KIND_NORMAL || vid_psr_active !== 1'b0)
+        fail($sformatf("psr_underflow: frame %0d after the underflow in frame %0d is %s", frame_number, stalled, frame_kind.name()));
+      while (!psr_mode) wait_frame();
+      allow_underflow = 0;
+      $display("psr_underflow: underflow from line %0d in frame %0d, self-refresh from frame %0d", lines[round], stalled, frame_number);
+      if (frame_number != stalled + 1 + int'(timing.psr_frames))
+        fail($sformatf("psr_underflow: self-refresh from frame %0d, expected frame %0d", frame_number, stalled + 1 + timing.psr_frames));
+      wait_frame();
+      repeat (3) queue_event_clear(16'(1 << SOURCE_PSR_ENTRY | 1 << SOURCE_UNDERFLOW | 1 << SOURCE_REPEAT));
+      index = queue_frame(full_screen_frame(index + 1));
+      while (frame_kind != KIND_SU) wait_frame();
+      wait_frame();
+    end
+    wait_frame();
+  endtask
+
+  // every piece of bench state back to its value at the start of simulation
+  function automatic void bench_defaults();
+    clear_image();
+
+    // run state
+    timing = SMALL_TIMING;
+    line_period = 80 * 2.857;
+    core_cycle = 0;
+
+    // configurations and ring
+    foreach (configs[i]) configs[i] = '0;
+    config_count = 1;
+    shadow = '0;
+    ring_queue.delete();
+    ring_pushed = 0;
+    ring_written = 0;
+    slot_config.delete();
+    ring_executed = 0;
+    ring_pointer = 0;
+    ring_phase = 1;
+    ring_outstanding = 0;
+    ring_retry = 0;
+    ring_last_request = -100000;
+    ring_last_beat = 0;
+    ring_hold_until = 0;
+    slot_time.delete();
+
+    // memory model
+    for (int i = 0; i < 16; i++) bursts[i].delete();
+    last_ready = '{default: '0};
+    latency_min = 100;
+    latency_max = 500;
+    late_latency = '{default: 0};
+    stall_percent = 0;
+    stall_left = 0;
+    memory_stall = 0;
+    arready_block = 0;
+    error_once.delete();
+    ring_error_slot = -1;
+    ring_error_resp = 2'b11;
+    hold_slot = -1;
+    hold_until = 0;
+    ar_waiting = 0;
+    ar_held = 0;
+    ar_held_address = 0;
+    cycles_out_of_reset = 0;
+    beats_waiting = 0;
+    arready_was_low = 0;
+    quiet_planes = 0;
+    record_requests = 0;
+    request_plane.delete();
+    request_cycle.delete();
+    request_address.delete();
+
+    // event model
+    event_low = '{default: '0};
+    event_high = '{default: '0};
+    event_open = '{default: '0};
+    event_last_raise = '{default: '0};
+    event_settle = '{default: '0};
+    event_change = '{default: '0};
+    event_priority = '{default: '0};
+    event_priority_old = '{default: '0};
+    event_target = '{default: '0};
+    event_target_old = '{default: '0};
+    event_setting_settle = '{default: '0};
+    event_check_from = 1.0e18;
+    pixel_events_lost_until = 0;
+    event_reported = '{default: '0};
+    event_mute_until = '{default: '0};
+
+    // start decision
+    decision = DECIDE_UNKNOWN;
+    decision_config = -1;
+    decision_time = 0;
+    pending_config = -1;
+    pending_time = 0;
+    held_flip = -1;
+    held_timing = 0;
+    timing_waiting = 0;
+    timing_read = '0;
+    timing_sent = '0;
+    timing_before = '0;
+    timing_switch = 0;
+    syncs_either = 0;
+    timing_request_time = 0;
+    active_config = 0;
+    candidate_base = 0;
+    newest_flip = 0;
+    psr_mode = 0;
+    repeats_in_row = 0;
+    repeats_least = 0;
+    vblank_count = 0;
+
+    // video tracker
+    anchored = 0;
+    h = 0;
+    v = 0;
+    frame_kind = KIND_NONE;
+    frame_start = 0;
+    vblank_time = 0;
+    request_time = 0;
+    vblank_done = 1;
+    request_done = 1;
+    frame_valid = 0;
+    frame_number = 0;
+    frame_decision = DECIDE_NONE;
+    frame_psr_start = 0;
+    frame_resolved = 1;
+    frame_failed = 0;
+    frame_long_reported = 0;
+    frame_dark = 0;
+    dark_from = 0;
+    band_first = 0;
+    band_last = 0;
+    candidate_config = '{default: '0};
+    candidate_count = 0;
+    candidate_alive = '0;
+    foreach (expected_line[c, pair]) expected_line[c][pair] = '0;
+    line_shown = 0;
+    line_black = 0;
+    frame_late = 0;
+    frame_underflow = 0;
+    black_line_last = -1;
+    allow_underflow = 0;
+    underflow_allowed_until = 0;
+    underflow_from_line = 0;
+    underflow_seen = 0;
+    underflow_lines = 0;
+    clean_lines = 0;
+    pix_reset_cycles = 0;
+    last_psr = 0;
+    last_su = 0;
+    link_hold = 0;
+    hold_cycles = 0;
+    hold_reported = 0;
+    abandon_until = 0;
+    refill_index = 0;
+  endfunction
+
+  // watchdog and run selection
+  string test_names [$];
+  int test_serial = 0;
+
+  function automatic void split_tests(string list);
+    int start;
+    start = 0;
+    for (int i = 0; i <= list.len(); i++)
+      if (i == list.len() || list.getc(i) == ",") begin
+        test_names.push_back(list.substr(start, i - 1));
+        start = i + 1;
+      end
+  endfunction
+
+  function automatic realtime test_limit(string name);
+    if (name == "workload") return 200_000.0;
+    if (name inside {"reset_phase", "late_frame", "psr_underflow"}) return 1_500_000.0;
+    return 400_000.0;
+  endfunction
+
+  task automatic watchdog(int serial, string name);
+    realtime limit;
+    limit = test_limit(name);
+    #(limit);
+    if (serial != test_serial) return;
+    fail($sformatf("watchdog: run %s did not finish within %0.0f ns", name, limit));
+    $finish;
+  endtask
+
+  task automatic run_test(string name);
+    case (name)
       "workload": run_workload();
       "planes": run_planes();
       "vrr": run_vrr();
@@ -2175,11 +2786,85 @@ module multihull_dpc_tb;
       "resets": run_resets();
       "tall": run_tall();
       "narrow": run_narrow();
-      default: fail($sformatf("unknown test %s", test_name));
+      "reset_phase": run_reset_phase();
+      "late_clear": run_late_clear();
+      "late_frame": run_late_frame();
+      "psr_underflow": run_psr_underflow();
+      default: fail($sformatf("unknown test %s", name));
     endcase
-    wait_core(20);
-    $display("%s: %0d frames, %0d core cycles, %0d cycles with a beat held by RREADY low, %0d failures", test_name,
-             frame_number, core_cycle, beats_waiting, failures);
+  endtask
+
+  // Both resets are held while the clocks run on to a multiple of their common period, so that the next
+  // test meets pix_clk at the phase of time 0 and runs as it would alone with the same seed.
+  task automatic reset_between_tests();
+    longint core_ps;
+    longint common_ps;
+    longint a;
+    longint b;
+    realtime restart;
+    #0.3;
+    vid_link_ready = 0;
+    core_rst_n = 0;
+    pix_rst_n = 0;
+    repeat (16) @(posedge pix_clk);
+
+    core_ps = longint'(core_period * 1000.0);
+    a = core_ps;
+    b = 2857;
+    while (b != 0) begin
+      longint r;
+      r = a % b;
+      a = b;
+      b = r;
+    end
+    common_ps = core_ps / a * 2857;
+    restart = $ceil(($realtime + 1.0) * 1000.0 / common_ps) * common_ps / 1000.0;
+    #(restart - $realtime);
+
+    axi_arready = 1;
+    axi_rvalid = 0;
+    axi_rid = 0;
+    axi_rdata = 0;
+    axi_rresp = 0;
+    axi_rlast = 0;
+  endtask
+
+  initial begin
+    string test_list;
+    int frames;
+    longint cycles;
+    int waiting;
+    test_list = "workload";
+    void'($value$plusargs("test=%s", test_list));
+    void'($value$plusargs("seed=%d", seed));
+    verbose = $test$plusargs("verbose");
+    split_tests(test_list);
+    frames = 0;
+    cycles = 0;
+    waiting = 0;
+    foreach (test_names[t]) begin
+      if (t > 0) reset_between_tests();
+      bench_defaults();
+      random_seed(seed);
+      test_name = test_names[t];
+      test_serial++;
+      fork
+        watchdog(test_serial, test_name);
+      join_none
+      #1;
+      wait_core(2);
+      run_test(test_name);
+      wait_core(20);
+      frames += frame_number;
+      cycles += core_cycle;
+      waiting += beats_waiting;
+      if (test_names.size() > 1)
+        $display("%s: finished after %0d frames and %0d core cycles, %0d failures so far", test_name, frame_number,
+                 core_cycle, failures);
+    end
+    test_serial++;
+    $display("%s: %0d frames, %0d core cycles, %0d cycles with a beat held by RREADY low, %0d failures", test_list,
+             frames, cycles, waiting, failures);
     if (failures == 0) $display("BENCH PASS");
     $finish;
   end
