@@ -6,6 +6,7 @@ BUILD_DIR := $(abspath $(BUILD))
 KIT := $(BUILD_DIR)/kit/asap7
 WORK := $(BUILD_DIR)/multihull_dpc/flow
 RESULTS := $(WORK)/results/asap7/multihull_dpc/base
+ECO_RESULTS := $(WORK)/results/asap7/multihull_dpc/eco
 STAMPS := $(BUILD_DIR)/multihull_dpc/stamps
 DESIGN_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 
@@ -25,7 +26,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: all kit synth synth-planes floorplan place_gp place cts route final gds views signoff checks check-cells \
+.PHONY: all kit synth synth-planes floorplan place_gp place cts route final eco gds views signoff checks check-cells \
 	check-cells-case check-placed check-floorplan check-floorplan-case vt-mix report-placed image image-routed clean FORCE
 
 all: place
@@ -119,29 +120,42 @@ $(RESULTS)/6_final.odb: $(STAMPS)/final.sum
 
 final: $(RESULTS)/6_final.odb
 
+# timing ECO on the routed database for the last slew and hold misses, then the final stage again
+$(STAMPS)/eco.sum: FORCE | $(RESULTS)/6_final.odb
+	$(call stamp,$(RESULTS)/6_final.odb $(RESULTS)/6_final.spef flow/eco.tcl,true)
+
+$(ECO_RESULTS)/6_final.odb: $(STAMPS)/eco.sum
+	mkdir -p $(ECO_RESULTS)
+	cp $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc $(RESULTS)/6_final.spef $(ECO_RESULTS)/
+	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	$(ORFS) FLOW_VARIANT=eco do-finish
+	tclsh scripts/check_cells.tcl $@
+
+eco: $(ECO_RESULTS)/6_final.odb
+
 # layout stream with the platform's layer map
-$(STAMPS)/gds.sum: FORCE | $(RESULTS)/6_final.odb
-	$(call stamp,$(RESULTS)/6_final.def,true)
+$(STAMPS)/gds.sum: FORCE | $(ECO_RESULTS)/6_final.odb
+	$(call stamp,$(ECO_RESULTS)/6_final.def,true)
 
-$(RESULTS)/6_final.gds: $(STAMPS)/gds.sum
-	$(ORFS) do-gds
+$(ECO_RESULTS)/6_final.gds: $(STAMPS)/gds.sum
+	$(ORFS) FLOW_VARIANT=eco do-gds
 
-gds: $(RESULTS)/6_final.gds
+gds: $(ECO_RESULTS)/6_final.gds
 
 # hand-off views, each corner's timing model in a session of its own
 VIEW_CORNERS := slow fast
-$(STAMPS)/views.sum: FORCE | $(RESULTS)/6_final.odb
-	$(call stamp,$(RESULTS)/6_final.odb $(RESULTS)/6_final.spef $(RESULTS)/6_final.sdc,true)
+$(STAMPS)/views.sum: FORCE | $(ECO_RESULTS)/6_final.odb
+	$(call stamp,$(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.spef $(ECO_RESULTS)/6_final.sdc,true)
 
-$(RESULTS)/multihull_dpc.lef: $(STAMPS)/views.sum
+$(ECO_RESULTS)/multihull_dpc.lef: $(STAMPS)/views.sum
 	@for corner in $(VIEW_CORNERS); do \
-		$(ORFS) do-generate_abstract CORNERS=$$corner || exit 1; \
+		$(ORFS) FLOW_VARIANT=eco do-generate_abstract CORNERS=$$corner || exit 1; \
 	done
 
-views: $(RESULTS)/6_final.gds $(RESULTS)/multihull_dpc.lef
+views: $(ECO_RESULTS)/6_final.gds $(ECO_RESULTS)/multihull_dpc.lef
 
 image-routed:
-	IMAGE_DB=$(RESULTS)/6_final.odb IMAGE_PNG=$(BUILD_DIR)/multihull_dpc/routed.png QT_QPA_PLATFORM=offscreen \
+	IMAGE_DB=$(ECO_RESULTS)/6_final.odb IMAGE_PNG=$(BUILD_DIR)/multihull_dpc/routed.png QT_QPA_PLATFORM=offscreen \
 		openroad -no_init -exit scripts/layout_image.tcl
 
 # full sign-off from the committed files, then the project's own checks, which run whatever the verdict
@@ -153,7 +167,7 @@ signoff: views
 
 # checks
 check-cells:
-	@status=0; for design in $(wildcard $(RESULTS)/1_2_yosys.v $(RESULTS)/[2-6]_*.odb); do \
+	@status=0; for design in $(wildcard $(RESULTS)/1_2_yosys.v $(RESULTS)/[2-6]_*.odb $(ECO_RESULTS)/[5-6]_*.odb); do \
 		tclsh scripts/check_cells.tcl $$design || status=1; done; exit $$status
 
 check-cells-case:
@@ -172,7 +186,7 @@ check-floorplan-case:
 		echo "check_floorplan passed a design that breaks the floorplan"; exit 1; fi
 
 vt-mix:
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/vt_mix.tcl RUN_LOG_NAME_STEM=3_vt_mix
+	$(ORFS) $(if $(wildcard $(ECO_RESULTS)/6_final.odb),FLOW_VARIANT=eco) run RUN_SCRIPT=$(CURDIR)/scripts/vt_mix.tcl RUN_LOG_NAME_STEM=3_vt_mix
 
 report-placed:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/report_placed.tcl RUN_LOG_NAME_STEM=3_report_placed

@@ -56,7 +56,8 @@ Findings
        ``core_clk`` changes from flip to flip because the two periods are
        incommensurate, and the run prints it. Unlike the review's case, no
        synchroniser delay is injected and the load edge is not measured.
-       Sign-off timing of the 0.5 ns bound, not yet run.
+       The 0.5 ns bound is met in the sign-off timing of run route-5 at SS,
+       TT and FF.
    * - R3
      - An EVENT_CLEAR waited behind a pending FLIP. With one frame queued
        ahead, a clear written after it was read only at the next vblank, 8.3 to
@@ -130,9 +131,10 @@ Findings
      - medium
      - The SRAM clock pins are balanced 40 to 60 ps early at SS (about 30 ps
        at FF), and the read paths gain the time.
-     - Clock-tree run record, with the SRAM clock arrivals against the
-       register mean at SS and FF and the count of hold cells on SRAM input
-       nets. The clock-tree run has not been made yet.
+     - Run record First full pass: after the tree of run route-5 the 16
+       core_clk macro clock pins lie 42.3 to 53.2 ps ahead of the register
+       mean at SS and 19.3 to 37.4 ps at FF, and timing repair put no hold
+       buffer on an SRAM input net. Hold at FF passes in sign-off.
    * - R8
      - The cell estimate did not support the planned ``PLANES``. The table
        summed to 48,800 rather than the stated 48,000, and it did not say
@@ -144,8 +146,8 @@ Findings
        it.
      - Run record First synthesis and the plane count, with 47,844, 61,601
        and 75,135 synthesised cells for ``PLANES`` of 3, 4 and 5, so
-       ``PLANES`` is 3. The routed ``placed_cells`` has not been measured
-       yet.
+       ``PLANES`` is 3. The routed ``placed_cells`` of run route-5 is
+       55,994 beside 47,754 synthesised.
    * - R9
      - ``axi_arvalid`` stayed high for two to three cycles after
        ``core_rst_n`` fell, because the internal resets are synchronous. AXI
@@ -183,8 +185,11 @@ Findings
        insertion delay cancels. A separate shallow branch for the AXI outputs
        would break the 30 ps rule instead. The timing budgets of the
        specification state the reference.
-     - Sign-off timing of the port budgets and of the port-register skew,
-       not yet run.
+     - Sign-off timing of run route-5: the port budgets are met, and the
+       core_clk port registers lie within 25.1 ps of their clock's mean at
+       every corner. The pix_clk port registers lie up to 48.2 ps from theirs,
+       inside sign-off's bar of 5% of the period but outside the
+       specification's 30 ps, and stand in the open items.
 
 Second review
 -------------

@@ -10,9 +10,8 @@ on ASAP7, restricted by the yield-approved cell list. The AXI pins are on the
 north edge, the video pins on the east edge, and the events, ring location,
 clocks, resets and scan pins on the south edge.
 
-The floorplan was 279.9 x 175.0 µm at four planes. The three-plane outline is
-derived again from the three-plane synthesis and is to be measured, so the
-block size is not yet fixed.
+The die is 263.52 x 166.32 µm with a core of 259.2 x 162.0 µm (1.6:1),
+derived from the three-plane synthesis and fixed at RTL freeze.
 
 The ports are specified in Multihull-DPC interface and the design in
 Multihull-DPC specification.
@@ -37,7 +36,7 @@ Clocks
      - 350 MHz
      - 2.857 ns
      - pixel clock of the panel, from the chip's clock network
-     - about 500 registers and the read clock of the FIFO macro
+     - 592 registers and the read clock of the FIFO macro
 
 The two clocks are asynchronous, and the block assumes no phase relation
 between them. It generates and divides no clock. Both clock pins are on the
@@ -213,8 +212,12 @@ Static IR drop adds up between the levels, so the chip budget is divided
 between them. The block's part is 2% of the supply on each rail (14 mV at
 0.7 V), from its M9 pins to any cell or macro pin, with the 16 macros at their
 estimated 80 mW. The chip grid, package and bumps must deliver the supply to
-the block's M9 pins within the chip budget less that part. The block's part is
-planned and its drop has not been measured.
+the block's M9 pins within the chip budget less that part.
+
+The block misses its part. Fed at three M9 straps under each of 15 bumps a
+rail, on a 50 um pitch, its static drop was 12.8% on VDD and 12.9% on VSS at
+117.7 mW (run route-5), worst at the partial-frame macros. The grid must be
+reworked before the block can be placed in a chip.
 
 Hand-off views
 --------------
@@ -278,10 +281,13 @@ Scan
      - 40
      - chain outputs
 
-There are two modes. In ``func`` both scan inputs are low. In ``scan_shift``
-``scan_en`` is high and both clocks run at 10 ns. There are 40 chains of at
+There are two modes. In ``func`` the chip holds ``scan_en``, ``scan_mode``
+and every ``scan_in`` low, and ``scan_out`` is then low too, because each
+output passes an AND gate with ``scan_mode``. In ``scan_shift`` ``scan_en`` and
+``scan_mode`` are high and both clocks run at 10 ns. There are 40 chains of at
 most 300 flops, each in one clock domain (chains 0 to 37 on ``core_clk`` and
-38 and 39 on ``pix_clk``), with the SRAM macros outside the chains. The scan
+38 and 39 on ``pix_clk``, 233 or 234 and 296 flops), with the SRAM macros
+outside the chains. The scan
 flops have only an inverting output, so the data inverts at each flop along a
 chain. The chain map is written when the chains are stitched after global
 placement, and until then ``scan_out`` is tied low.
@@ -289,8 +295,9 @@ placement, and until then ``scan_out`` is tied low.
 Status
 ------
 
-The block is not signed off, and no hand-off view has been built. The plane
-count and the synthesised cell count (47,844) come from the first synthesis,
-and the throughput of two pixels a cycle at 500 cycles of read latency from
-the testbench workload run. The outline, the pin pitch, the register count,
-the routed cell count and the IR drop are still to be measured.
+The block is not signed off. The RTL is frozen, and the first full pass has
+built the GDS and the views of the table above from it. Functional timing,
+port budgets, DRC and LVS pass in sign-off, and the IR drop does not. The
+open items stand in the project's pending list, and the hand-off views are
+built by ``make views`` from the routed database but are not yet fit for
+integration because of the grid.

@@ -13,7 +13,10 @@ band, after which normal refresh resumes.
 The block is implemented flat as one level, ``multihull_dpc``, on ASAP7
 restricted by the yield-approved cell list. It runs on ``core_clk`` at 1.0 GHz
 and ``pix_clk`` at 350 MHz, which are asynchronous to each other. With
-``PLANES`` = 3 it contains 47,844 cells at synthesis and 16 SRAM macros. What
+``PLANES`` = 3 it contains 47,754 cells at synthesis and 16 SRAM macros.
+The RTL is frozen at the commit that brought the event occurrence counts
+(7f2292a). A later change of function is made as an ECO, with its RTL change
+as a patch, and the frozen RTL stays as it is. What
 is seen at the ports and in the configuration sets is specified in
 Multihull-DPC interface and is not repeated here.
 
@@ -118,8 +121,8 @@ Units
 
 The fetcher and blend-stage figures come from the first synthesis (run record
 First synthesis and the plane count). The other rows are planned estimates and
-have not been measured by unit. The synthesised netlist holds 47,844 cells at
-``PLANES`` = 3, and each further plane adds about 13,700 cells, against the
+have not been measured by unit. The synthesised netlist held 47,844 cells at
+``PLANES`` = 3 at the first synthesis (47,754 at RTL freeze), and each further plane adds about 13,700 cells, against the
 8,200 planned (3,200 for a fetcher and 5,000 for a blend stage). A mapped blend
 stage is about 6,400 cells because the hand-built carry-save multipliers use
 full adders and two-input gates where the removed complex gates would have
@@ -981,13 +984,11 @@ period before routing starts. Long paths are fixed in the RTL first.
 Clock trees
 -----------
 
-The figures in this section are planned and have not been measured.
-
-The ``core_clk`` tree serves the registers of the core domain (about 9,000
-were planned at four planes, and the three-plane count is to be measured) and
-the clock pins of 16 macros, and it enters at the middle of the south edge. The
-``pix_clk`` tree serves about 500 registers and the read clock of the FIFO
-macro at the east side.
+The ``core_clk`` tree serves 8,865 registers and the clock pins of 16 macros,
+and it enters at the middle of the south edge. The ``pix_clk`` tree serves 592
+registers and the read clock of the FIFO macro at the east side. These counts
+and the arrivals below come from run route-5 (Multihull-DPC runs, section
+First full pass).
 
 The SRAM clock pins are balanced 40 to 60 ps before the mean arrival at the
 registers at SS (about 30 ps at FF). A macro input must then hold for 50 ps of
@@ -996,6 +997,9 @@ SS and 28 ps at FF. The clock-to-output of the launching flop covers that
 alone, so the 1,636 SRAM data, address and control inputs
 (9 x 74 + 6 x 138 + 142) need no hold buffers. The read paths gain the same
 time, and the address and write-data paths, which are short, give it up.
+After the tree of run route-5 the macro clock pins lie 42.3 to 53.2 ps ahead
+of the mean at SS and 19.3 to 37.4 ps at FF, and timing repair put no hold
+buffer on a macro input.
 
 The AXI, video and event port registers lie within 30 ps of their clock's mean
 arrival. The tree reaches the free-running registers, among them every port
@@ -1014,9 +1018,8 @@ stopped.
 Scan
 ----
 
-The figures in this section are planned and have not been measured.
-
-Full scan uses 40 chains of at most 300 flops. Each chain lies in one clock
+Full scan uses 40 chains of at most 300 flops (233 or 234 on ``core_clk`` and
+296 on ``pix_clk`` in run route-5, 9,457 flops in all). Each chain lies in one clock
 domain, 38 chains for ``core_clk`` and 2 for ``pix_clk``, and the chains are
 balanced within each domain. They are stitched by placement after global
 placement. The SRAM macros are not in the chains. The scan flop of ASAP7 has

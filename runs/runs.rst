@@ -118,3 +118,58 @@ are in ps. A dash marks a figure the run did not produce.
      - -
      - 47,641 / -
      - Clock trees and global routing
+   * - route-3
+     - 3
+     - detailed routing, stopped by the check after it
+     - -
+     - -
+     - -
+     - -
+     - 0
+     - 0
+     - 47,641 / -
+     - First full pass
+   * - route-4
+     - 3
+     - global route (stopped in detailed routing)
+     - -45.3
+     - -82.0
+     - -
+     - +6.5 (FF)
+     - 0
+     - -
+     - 47,754 / -
+     - First full pass
+   * - cts-dev
+     - 3
+     - clock tree (route-4's placement)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 47,754 / -
+     - First full pass
+   * - gp-dev
+     - 3
+     - clock tree
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 47,754 / -
+     - First full pass
+   * - route-5
+     - 3
+     - GDS, whole sign-off
+     - +9.0
+     - 0
+     - -
+     - -42.3 (shift, FF); +2.7 (func, FF)
+     - 0
+     - 0
+     - 47,754 / 55,994
+     - First full pass

@@ -9,8 +9,8 @@ build = "build"
 
 [files]
 synth = "$build/multihull_dpc/flow/results/asap7/multihull_dpc/base/1_2_yosys.v"
-odb = "$build/multihull_dpc/flow/results/asap7/multihull_dpc/base/6_final.odb"
-gds = "$build/multihull_dpc/flow/results/asap7/multihull_dpc/base/6_final.gds"
+odb = "$build/multihull_dpc/flow/results/asap7/multihull_dpc/eco/6_final.odb"
+gds = "$build/multihull_dpc/flow/results/asap7/multihull_dpc/eco/6_final.gds"
 
 [[macro]]
 name = "fakeram_256x64"
@@ -126,8 +126,8 @@ reason = "requests are 32-byte aligned incrementing bursts of one or two 32-byte
 
 [[allow]]
 what = "unread_input"
-names = ["axi_rresp[0]", "scan_mode"]
-reason = "SLVERR and DECERR both set rresp[1], which alone raises the error event; scan_mode is reserved for test control that this design does not need, since scan_en alone opens the clock gates"
+names = ["axi_rresp[0]"]
+reason = "SLVERR and DECERR both set rresp[1], which alone raises the error event"
 
 # scan
 [[inserted]]
