@@ -120,7 +120,9 @@ $(RESULTS)/6_final.odb: $(STAMPS)/final.sum
 
 final: $(RESULTS)/6_final.odb
 
-# timing ECO on the routed database for the last slew and hold misses, then the final stage again
+# timing ECO on the routed database, then the final stage again in a variant of its own
+# its first run broke the hold of the partial-frame macros' inputs, so the hand-off views and the
+# sign-off still take the routed database of the main flow
 $(STAMPS)/eco.sum: FORCE | $(RESULTS)/6_final.odb
 	$(call stamp,$(RESULTS)/6_final.odb $(RESULTS)/6_final.spef flow/eco.tcl,true)
 
@@ -134,28 +136,28 @@ $(ECO_RESULTS)/6_final.odb: $(STAMPS)/eco.sum
 eco: $(ECO_RESULTS)/6_final.odb
 
 # layout stream with the platform's layer map
-$(STAMPS)/gds.sum: FORCE | $(ECO_RESULTS)/6_final.odb
-	$(call stamp,$(ECO_RESULTS)/6_final.def,true)
+$(STAMPS)/gds.sum: FORCE | $(RESULTS)/6_final.odb
+	$(call stamp,$(RESULTS)/6_final.def,true)
 
-$(ECO_RESULTS)/6_final.gds: $(STAMPS)/gds.sum
-	$(ORFS) FLOW_VARIANT=eco do-gds
+$(RESULTS)/6_final.gds: $(STAMPS)/gds.sum
+	$(ORFS) do-gds
 
-gds: $(ECO_RESULTS)/6_final.gds
+gds: $(RESULTS)/6_final.gds
 
 # hand-off views, each corner's timing model in a session of its own
 VIEW_CORNERS := slow fast
-$(STAMPS)/views.sum: FORCE | $(ECO_RESULTS)/6_final.odb
-	$(call stamp,$(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.spef $(ECO_RESULTS)/6_final.sdc,true)
+$(STAMPS)/views.sum: FORCE | $(RESULTS)/6_final.odb
+	$(call stamp,$(RESULTS)/6_final.odb $(RESULTS)/6_final.spef $(RESULTS)/6_final.sdc,true)
 
-$(ECO_RESULTS)/multihull_dpc.lef: $(STAMPS)/views.sum
+$(RESULTS)/multihull_dpc.lef: $(STAMPS)/views.sum
 	@for corner in $(VIEW_CORNERS); do \
-		$(ORFS) FLOW_VARIANT=eco do-generate_abstract CORNERS=$$corner || exit 1; \
+		$(ORFS) do-generate_abstract CORNERS=$$corner || exit 1; \
 	done
 
-views: $(ECO_RESULTS)/6_final.gds $(ECO_RESULTS)/multihull_dpc.lef
+views: $(RESULTS)/6_final.gds $(RESULTS)/multihull_dpc.lef
 
 image-routed:
-	IMAGE_DB=$(ECO_RESULTS)/6_final.odb IMAGE_PNG=$(BUILD_DIR)/multihull_dpc/routed.png QT_QPA_PLATFORM=offscreen \
+	IMAGE_DB=$(RESULTS)/6_final.odb IMAGE_PNG=$(BUILD_DIR)/multihull_dpc/routed.png QT_QPA_PLATFORM=offscreen \
 		openroad -no_init -exit scripts/layout_image.tcl
 
 # full sign-off from the committed files, then the project's own checks, which run whatever the verdict
@@ -186,7 +188,7 @@ check-floorplan-case:
 		echo "check_floorplan passed a design that breaks the floorplan"; exit 1; fi
 
 vt-mix:
-	$(ORFS) $(if $(wildcard $(ECO_RESULTS)/6_final.odb),FLOW_VARIANT=eco) run RUN_SCRIPT=$(CURDIR)/scripts/vt_mix.tcl RUN_LOG_NAME_STEM=3_vt_mix
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/vt_mix.tcl RUN_LOG_NAME_STEM=3_vt_mix
 
 report-placed:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/report_placed.tcl RUN_LOG_NAME_STEM=3_report_placed

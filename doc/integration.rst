@@ -222,37 +222,34 @@ reworked before the block can be placed in a chip.
 Hand-off views
 --------------
 
+The views below are built by ``make views`` from the routed database of run
+route-5. They carry the IR-drop miss of that database.
+
 .. list-table::
    :header-rows: 1
 
    * - View
      - Contents
-     - Make target
-     - Status
+     - File under the flow's results
    * - GDS
      - the routed layout
-     - ``make views``
-     - planned
+     - ``6_final.gds``
    * - LEF
      - abstract with pins and obstructions
-     - ``make views``
-     - planned
+     - ``multihull_dpc.lef``
    * - Liberty
-     - one view for each corner (SS, TT, FF)
-     - ``make views``
-     - planned
+     - timing model at SS and at FF, each written in a session of its own (no
+       TT view is built)
+     - ``multihull_dpc_slow.lib``, ``multihull_dpc_fast.lib``
    * - Netlist
      - the final Verilog netlist
-     - ``make views``
-     - planned
+     - ``6_final.v``
    * - SPEF
      - extracted parasitics of the routed layout
-     - ``make views``
-     - planned
+     - ``6_final.spef``
    * - SDC
      - one file for each mode (``func``, ``scan_shift``)
-     - ``make views``
-     - planned
+     - the committed ``flow/constraints/func.sdc`` and ``scan_shift.sdc``
 
 Scan
 ----

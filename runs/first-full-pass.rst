@@ -142,3 +142,49 @@ netlist (the third carry-save stage of the blend multipliers, the fetchers'
 the cloned clock gates unmatched. Its random runs then show differing next
 states in 1,133 registers. The testbench passes on the final netlist, which is
 proved equal to the synthesised one, and the cause has not been found.
+
+Eco-1: a timing ECO on route-5's database
+-----------------------------------------
+
+Eco-1 (``make eco``) read route-5's routed database with the parasitics of
+its final stage, freed the test inputs, put a buffer at each ``scan_out``
+port, gave each clock net with register pins slower than 55 ps at SS a
+repeater at the centroid of those pins (24 nets), and ran ``repair_design``
+and hold repair. Detailed routing of the touched nets stopped at the first
+attempt on a pin that had lost its access point::
+
+   [ERROR DRT-1231] Pin g_blend[1]...stage4_dst_total[13]$_DFF_P_/SE does not have access point
+
+The nets of every cell within 2 um of a changed cell in its row and the rows
+beside it are now routed again as well (4,537 nets), and the second attempt
+routed clean. Sign-off on the ECO database cured most of what it aimed at (2
+slew misses left of 50) but broke hold at the partial-frame macros' inputs::
+
+   FAIL  slack  hold/func/FF: -0.11185 ns, g_blend[2]...result[8]/QN to u_line_buffer.g_bank[0].u_sram.u_ram/wd_in[78]; 787 of 20453 endpoints miss
+                setup/func/SS: -0.020829 ns, u_line_buffer.read_bank[2]/QN to u_line_buffer.word_data[82]/D; 19 of 20478 endpoints miss
+
+``all_registers -clock_pins`` includes the macros' clock pins, so the
+repeater step also delayed the clocks of the line-buffer macros, which reach
+their pins over long nets from the gates beside them, and took them out of
+their 40 to 60 ps advance. Hold repair could not see it, because the new nets
+had no parasitics until they were routed. The main flow's database stays the
+one in sign-off. The ECO needs the macros left out of the repeater step and
+timing on estimated parasitics for the new nets before it can serve, and the
+scan-port fixes belong in the flow itself.
+
+Result
+------
+
+The sign-off verdict on route-5 is SIGNOFF FAIL, with every failing item in
+the pending list: IR drop, the ``rtl`` check, clock-pin slew at 52 registers,
+the slew on the ``scan_mode`` net with the scan-out port buffers, and hold on
+seven scan-input paths in shift. Functional timing, the port budgets, DRC,
+LVS and routing pass. The routed picture (``runs/routed.png``) was made by
+``make image-routed`` and scaled to 700 pixels with ImageMagick's ``convert``.
+
+The project's own checks on route-5 pass: no removed cell in the netlist of any
+stage (``make check-cells``), the floorplan and scan targets
+(``make check-floorplan``), SLVT at 7.9% of 55,994 instances (``make
+vt-mix``), the four-state reset check on the frozen RTL, and 256 bits shifted
+through each of the 40 chains of the final netlist with no mismatch (``make
+scan-shift``).

@@ -173,3 +173,14 @@ are in ps. A dash marks a figure the run did not produce.
      - 0
      - 47,754 / 55,994
      - First full pass
+   * - eco-1
+     - 3
+     - ECO on route-5, whole sign-off
+     - -20.8
+     - -131.8
+     - -
+     - -111.8 (FF)
+     - 0
+     - 0
+     - 47,754 / -
+     - First full pass

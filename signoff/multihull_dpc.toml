@@ -9,8 +9,8 @@ build = "build"
 
 [files]
 synth = "$build/multihull_dpc/flow/results/asap7/multihull_dpc/base/1_2_yosys.v"
-odb = "$build/multihull_dpc/flow/results/asap7/multihull_dpc/eco/6_final.odb"
-gds = "$build/multihull_dpc/flow/results/asap7/multihull_dpc/eco/6_final.gds"
+odb = "$build/multihull_dpc/flow/results/asap7/multihull_dpc/base/6_final.odb"
+gds = "$build/multihull_dpc/flow/results/asap7/multihull_dpc/base/6_final.gds"
 
 [[macro]]
 name = "fakeram_256x64"

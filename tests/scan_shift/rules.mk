@@ -1,7 +1,7 @@
 .PHONY: scan-shift scan-shift-case
 
 # the latest database with stitched chains, unless SCAN_DESIGN names a netlist or database
-SCAN_DESIGN ?= $(lastword $(wildcard $(RESULTS)/3_place.odb $(RESULTS)/4_cts.odb $(RESULTS)/5_route.odb $(RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.odb))
+SCAN_DESIGN ?= $(lastword $(wildcard $(RESULTS)/3_place.odb $(RESULTS)/4_cts.odb $(RESULTS)/5_route.odb $(RESULTS)/6_final.odb))
 
 scan-shift:
 	@test -n "$(SCAN_DESIGN)" || { echo "scan-shift: no placed database under $(RESULTS)"; exit 2; }
