@@ -175,10 +175,11 @@ scan-port fixes belong in the flow itself.
 Result
 ------
 
-The sign-off verdict on route-5 is SIGNOFF FAIL, with every failing item in
-the pending list: IR drop, the ``rtl`` check, clock-pin slew at 52 registers,
-the slew on the ``scan_mode`` net with the scan-out port buffers, and hold on
-seven scan-input paths in shift. Functional timing, the port budgets, DRC,
+With the stale allowance removed and the pending list written, the whole
+sign-off on route-5 gives SIGNOFF OPEN: 24 checks pass, the record check among
+them, and the five that fail are all listed: IR drop, the ``rtl`` check,
+clock-pin slew at 52 registers, the slew on the ``scan_mode`` net with the
+scan-out port buffers, and hold on seven scan-input paths in shift. Functional timing, the port budgets, DRC,
 LVS and routing pass. The routed picture (``runs/routed.png``) was made by
 ``make image-routed`` and scaled to 700 pixels with ImageMagick's ``convert``.
 

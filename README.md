@@ -22,9 +22,10 @@ FIFO on the east edge).
 The block is **not signed off**. The RTL is frozen (commit 7f2292a), and the
 first full pass has run from a clean build to GDS (`make gds`, run `route-5`)
 and through the whole `signoff run` in both modes. The verdict is SIGNOFF
-FAIL: 22 checks pass, among them functional timing at every corner, the port
-budgets, DRC, LVS and routing, and each failing item stands in
-`signoff/pending` with its figure and cause. The largest is the static IR
+OPEN: 24 checks pass, among them functional timing at every corner, the port
+budgets, DRC, LVS and routing, and the five that fail (`ir`, `rtl`, `slack`,
+`clocks`, `electrical`) stand in `signoff/pending` with their figures and
+causes. The largest is the static IR
 drop, which the power grid misses by a factor of six. A timing ECO on the
 routed database (`make eco`, run `eco-1`) cured the scan-port and clock-slew
 misses but broke hold at the partial-frame macros, so the sign-off still reads
