@@ -60,7 +60,13 @@ export CLOCK_TREE_SDC = $(SDC_FILE)
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 15
-export SETUP_SLACK_MARGIN = 0
+# route-6 met setup at global route with no margin and lost up to 44 ps at SS in detailed routing, on the
+# write data into the plane-buffer macros and the read-return paths; repair after the tree and after global
+# routing keeps 50 ps in hand
+export SETUP_SLACK_MARGIN = 50
+# route-6's slews grew by up to 16% from global to detailed routing (35 pins over the 320 ps limit at SS,
+# worst 371.6 ps), so repair_design aims 20% under the limit
+export SLEW_MARGIN = 20
 
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl

@@ -10,3 +10,7 @@ estimate_parasitics -placement
 repair_design
 detailed_placement
 global_connect
+
+# the flow's own repair after global routing times the functional mode as sign-off does, with the scan
+# controls held low; the route gate then repairs hold with them free and in the shift mode
+set_case_analysis 0 [get_ports {scan_en scan_mode scan_in[*]}]

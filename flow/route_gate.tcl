@@ -8,6 +8,24 @@ proc hold_misses {} {
   return $pins
 }
 
+# the constraints are sourced again below, with port budgets counted from the built tree
+set ::clock_tree_built 1
+
+# hold with the scan controls free, so that shift paths count, then in the shift mode, whose scan inputs
+# lost up to 16 ps of hold in detailed routing of route-6 after a repair only at the clock-tree stage
+unset_case_analysis [get_ports {scan_en scan_mode scan_in[*]}]
+global_route -start_incremental
+estimate_parasitics -global_routing
+repair_timing_helper -hold
+source [file join [file dirname [info script]] constraints scan_shift.sdc]
+unset_case_analysis [get_ports scan_mode]
+estimate_parasitics -global_routing
+repair_timing_helper -hold
+source $::env(CLOCK_TREE_SDC)
+source [file join [file dirname [info script]] scan_controls.tcl]
+detailed_placement
+global_route -end_incremental
+
 global_route -start_incremental
 set mended 0
 for {set round 0} {$round < 4} {incr round} {
