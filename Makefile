@@ -120,9 +120,8 @@ $(RESULTS)/6_final.odb: $(STAMPS)/final.sum
 
 final: $(RESULTS)/6_final.odb
 
-# timing ECO on the routed database, then the final stage again in a variant of its own
-# its first run broke the hold of the partial-frame macros' inputs, so the hand-off views and the
-# sign-off still take the routed database of the main flow
+# timing ECO on the routed database, then the final stage again in a variant of its own; the hand-off
+# views and the sign-off take the main flow's database unless make eco-signoff shows the ECO's no worse
 $(STAMPS)/eco.sum: FORCE | $(RESULTS)/6_final.odb
 	$(call stamp,$(RESULTS)/6_final.odb $(RESULTS)/6_final.spef flow/eco.tcl,true)
 

@@ -2,12 +2,13 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
 
-set ::clock_tree_built 1
-source $::env(CLOCK_TREE_SDC)
-set_propagated_clock [all_clocks]
+# the parasitics first, so that the port budgets count from the extracted clock arrival
 foreach corner {slow fast} {
   read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
 }
+set ::clock_tree_built 1
+source $::env(CLOCK_TREE_SDC)
+set_propagated_clock [all_clocks]
 
 # the test inputs are left free, so that shift paths and the scan_mode net are repaired too
 unset_case_analysis [get_ports scan_en]
@@ -65,6 +66,69 @@ for {set index 0} {$index < 40} {incr index} {
 }
 global_connect
 
+# port registers more than 20 ps ahead of their clock's mean register arrival, timed on the extracted
+# parasitics, get a trim buffer on their own branch of the leaf net, as the clock-tree stage gives them
+# (route-6: the tree left them within 24.1 ps, routing moved the AXI registers up to 47.8 ps early)
+set port_window 20e-12
+set trim_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set port_registers [dict create]
+foreach path_end [find_timing_paths -from [get_ports {axi_arready axi_rvalid axi_rid[*] axi_rdata[*] axi_rresp[*] axi_rlast vid_link_ready}] \
+    -path_delay max -group_path_count 20000 -endpoint_path_count 1] {
+  dict set port_registers [get_full_name [[[$path_end vertex] pin] instance]] 1
+}
+foreach path_end [find_timing_paths -to [get_ports {axi_* vid_* evt_*}] -path_delay max -group_path_count 20000 -endpoint_path_count 1] {
+  foreach pin [lreverse [[$path_end path] pins]] {
+    if {[sta::is_clock $pin]} {
+      dict set port_registers [get_full_name [$pin instance]] 1
+      break
+    }
+  }
+}
+set early [dict create]
+set worst 0.0
+foreach clock {core_clk pix_clk} {
+  lassign [::clock_arrival::measure $clock] name pins means
+  dict for {pin corners} $pins {
+    if {![dict exists $port_registers [get_full_name [$pin instance]]]} {
+      continue
+    }
+    set offset 0.0
+    dict for {corner time} $corners {
+      set off [expr {$time - [dict get $means $corner]}]
+      if {abs($off) > abs($offset)} {
+        set offset $off
+      }
+    }
+    set worst [expr {max($worst, abs($offset))}]
+    if {$offset < -$port_window} {
+      set iterm [sta::sta_to_db_pin $pin]
+      dict lappend early [[$iterm getNet] getName] $iterm
+    }
+  }
+}
+set trims 0
+dict for {net_name iterms} $early {
+  set trim [odb::dbInst_create $block $trim_master eco_port_trim_$trims]
+  set output [odb::dbNet_create $block eco_port_trim_${trims}_net]
+  $output setSigType CLOCK
+  [$trim findITerm A] connect [$block findNet $net_name]
+  [$trim findITerm Y] connect $output
+  set xs {}
+  set ys {}
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $output
+    lassign [[$iterm getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  $trim setLocation [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+  $trim setPlacementStatus PLACED
+  incr trims
+}
+utl::report [format "ECO: port registers up to %.1f ps off their clock's mean, %d leaf nets trimmed" [expr {$worst * 1e12}] $trims]
+global_connect
+
 # register clock pins far out on a trunk net see a slow edge, so each such group of sinks gets a
 # buffer of its own at its centroid
 set clock_slew_limit 55e-12
@@ -104,20 +168,39 @@ dict for {net_name iterms} $slow_sinks {
 utl::report "ECO: [dict size $slow_sinks] clock nets with slow register pins, $repeaters repeaters"
 global_connect
 
-# the new nets have no extracted parasitics, so every net is timed on global-route estimates from here on
+# slew, setup and hold are repaired on the extracted parasitics; new nets carry only their pin loads.
+# Global-route estimates are not used: on route-6 they read setup up to 44 ps better than extraction and
+# hold at the macro inputs up to 66 ps worse (eco-1), so repair on them chased misses that sign-off does
+# not see and left real ones. A new net on a data path then reads less delay than it will have, which
+# errs on the safe side for hold; setup keeps a 10 ps margin for it.
+# Setup is repaired as sign-off times the functional mode, with the scan controls held low, since the
+# shift paths run at 10 ns; hold with them free, so that shift paths count, then in the shift mode.
 set_dont_use $::env(DONT_USE_CELLS)
-global_route -end_incremental
-estimate_parasitics -global_routing
-global_route -start_incremental
-repair_design
-
-# setup is repaired as sign-off times the functional mode, with the scan controls held low, since the shift
-# paths run at 10 ns; hold is repaired with them free, so that shift paths count
+repair_design -slew_margin 10
 set_case_analysis 0 [get_ports {scan_en scan_mode scan_in[*]}]
-repair_timing -setup -setup_margin 5 -sequence "unbuffer,sizeup,swap,buffer"
+repair_timing -setup -setup_margin 10 -sequence "unbuffer,sizeup,swap,buffer"
 unset_case_analysis [get_ports {scan_en scan_mode scan_in[*]}]
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin 10
+source [file join [file dirname [info script]] constraints scan_shift.sdc]
+unset_case_analysis [get_ports scan_mode]
+repair_timing -hold -hold_margin 15
+source $::env(CLOCK_TREE_SDC)
+unset_case_analysis [get_ports {scan_en scan_mode scan_in[*]}]
+
+# only new and resized cells move in legalisation: the others are locked around it
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 set_case_analysis 0 [get_ports {scan_en scan_mode scan_in[*]}]
 report_slack after
@@ -134,12 +217,12 @@ foreach inst [$block getInsts] {
   set box [$inst getBBox]
   dict lappend changed [$box yMin] [list [$box xMin] [$box xMax]]
 }
-set reach [expr {2 * [$block getDbUnitsPerMicron]}]
+set reach [expr {[$block getDbUnitsPerMicron] / 2}]
 set touched [dict create]
 foreach inst [$block getInsts] {
   set box [$inst getBBox]
   set near 0
-  foreach row [list [$box yMin] [expr {[$box yMin] - [$box getDY]}] [expr {[$box yMin] + [$box getDY]}]] {
+  foreach row [list [$box yMin]] {
     if {![dict exists $changed $row]} {
       continue
     }
@@ -171,7 +254,8 @@ dict for {name net} $touched {
 }
 utl::report "ECO: [dict size $touched] nets to route again"
 
-global_route -end_incremental
+# a little overflow where new cells crowd is left to the detailed router
+global_route -end_incremental -allow_congestion
 detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/maze.log -droute_end_iter 64 -verbose 1
 filler_placement $::env(FILL_CELLS)
 global_connect

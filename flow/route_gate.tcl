@@ -8,6 +8,32 @@ proc hold_misses {} {
   return $pins
 }
 
+proc mend_holds {} {
+  for {set round 0} {$round < 4} {incr round} {
+    estimate_parasitics -global_routing
+    set misses [hold_misses]
+    if {![llength $misses]} {
+      break
+    }
+    foreach pin $misses {
+      insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [list $pin] -buffer_name hold_mend_$::mended \
+        -net_name hold_mend_net_$::mended
+      incr ::mended
+    }
+  }
+}
+
+proc shift_constraints {} {
+  source [file join $::flow_dir constraints scan_shift.sdc]
+  unset_case_analysis [get_ports scan_mode]
+}
+
+proc functional_constraints {} {
+  source $::env(CLOCK_TREE_SDC)
+  source [file join $::flow_dir scan_controls.tcl]
+}
+
+set ::flow_dir [file dirname [info script]]
 # the constraints are sourced again below, with port budgets counted from the built tree
 set ::clock_tree_built 1
 
@@ -17,32 +43,31 @@ unset_case_analysis [get_ports {scan_en scan_mode scan_in[*]}]
 global_route -start_incremental
 estimate_parasitics -global_routing
 repair_timing_helper -hold
-source [file join [file dirname [info script]] constraints scan_shift.sdc]
-unset_case_analysis [get_ports scan_mode]
+shift_constraints
 estimate_parasitics -global_routing
 repair_timing_helper -hold
+
+# the shift pass also buffers functional D inputs, whose hold the shift constraints time from the ports
+# (route-7a: 50 buffers on the AXI capture registers took functional setup at SS from +50.0 to +3.6 ps),
+# so functional setup is repaired again with the scan controls held low, by moves that keep hold buffers
 source $::env(CLOCK_TREE_SDC)
-source [file join [file dirname [info script]] scan_controls.tcl]
+estimate_parasitics -global_routing
+repair_timing_helper -setup -sequence "sizeup,swap,buffer"
+functional_constraints
 detailed_placement
 global_route -end_incremental
 
+# what repair left, in both modes
 global_route -start_incremental
-set mended 0
-for {set round 0} {$round < 4} {incr round} {
-  estimate_parasitics -global_routing
-  set misses [hold_misses]
-  if {![llength $misses]} {
-    break
-  }
-  foreach pin $misses {
-    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [list $pin] -buffer_name hold_mend_$mended -net_name hold_mend_net_$mended
-    incr mended
-  }
-}
+set ::mended 0
+mend_holds
+shift_constraints
+mend_holds
+functional_constraints
 detailed_placement
 global_route -end_incremental
 global_connect
-utl::report "Mended $mended hold endpoints with a buffer at the pin"
+utl::report "Mended $::mended hold endpoints with a buffer at the pin"
 
 # judge the design at global route, before the hours of detailed routing
 # a setup miss beyond 5% of the core period, or any hold miss, stops the flow here
