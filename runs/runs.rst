@@ -272,3 +272,39 @@ are in ps. A dash marks a figure the run did not produce.
      - 47,766 / 53,893
      - 51.7% / 55.5%
      - Closure of the sign-off misses
+   * - eco-1
+     - 3
+     - ECO on route-6, global route failed (GRT-0116)
+     - +10.1 (extracted, before rerouting)
+     - 0.0
+     - -
+     - -32.2 (FF, global-route estimates)
+     - congested
+     - -
+     - 47,766 / -
+     - -
+     - Closure of the sign-off misses
+   * - eco-2
+     - 3
+     - ECO on route-6, detailed route stopped
+     - +10.1 (extracted, before rerouting)
+     - 0.0
+     - -
+     - +10.1 (FF, extracted, before rerouting)
+     - -
+     - 5,640 after the first pass
+     - 47,766 / -
+     - -
+     - Closure of the sign-off misses
+   * - route-7a
+     - 3
+     - global route, stopped
+     - +3.6 (global route)
+     - 0.0
+     - -
+     - +17.2 (SS), +9.8 (FF)
+     - 0
+     - -
+     - 47,782 / -
+     - -
+     - Closure of the sign-off misses

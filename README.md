@@ -112,10 +112,22 @@ scan shift through all 40 chains.
   late during routing. The trim step after the tree only delays early
   registers, and an attempt to lift late ones up the tree did not settle
   (run record Closure of the sign-off misses).
-- The flow times the shift paths in its functional view, with `scan_en` free,
-  at the 1 ns period, so the flow's own setup figure shows a few shift paths
-  at about -240 ps. The route gate and sign-off hold `scan_en` low in `func`,
-  where these paths are not timed, and `scan_shift` times them at 10 ns.
+- The flow repairs functional setup with the scan controls held low, as
+  sign-off's `func` mode times it, and hold with them free and then in the
+  `scan_shift` mode. The shift constraints also time the functional D inputs
+  from the ports, so the shift pass buffers some functional inputs (50 on the
+  AXI capture registers in run `route-7a`, which took setup at global route
+  from +50.0 to +3.6 ps), and functional setup is repaired again after it by
+  moves that keep hold buffers.
+- The flow's global-route estimate reads setup better than extraction (by
+  up to 44 ps in `route-6`, on the write data into the plane-buffer macros),
+  so the flow repairs setup with a 50 ps margin and slew with a 20% margin.
+- The ECO stage (`make eco`) has not completed on a database of this size:
+  its second run on `route-6` repaired setup, hold and slew on the extracted
+  parasitics, but its detailed routing was stopped in the second pass (5,640
+  violations after the first, 28 GB) to leave memory for the release run, and
+  its sign-off has not run. The stage's own measure of the port registers'
+  offset (34.4 ps on `route-6`) and sign-off's (47.8 ps) were not reconciled.
 - The static drop is judged at the typical corner, as sign-off does. The kit
   gives no temperature coefficient for its metal, so the drop at SS and 100 C
   is estimated (about 11 mV on the worst macro, limit 12.6 mV) and not
