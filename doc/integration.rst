@@ -272,8 +272,9 @@ The chip grid, package and bumps must deliver the supply to these points
 within the chip budget less the block's part. A chip that feeds the block
 elsewhere must analyse the drop again. At the workload's 117.7 mW the block's
 drop is 10.7 mV (1.53%) on VDD, worst at the FIFO macro on the east edge, and
-8.88 mV (1.27%) on VSS (sign-off of run route-6). The block therefore takes
-1.53% of the chip's budget on VDD and 1.27% on VSS.
+9.39 mV (1.34%) on VSS, worst at a clock buffer of the line buffer (sign-off
+of run route-7). The block therefore takes 1.53% of the chip's budget on VDD
+and 1.34% on VSS.
 
 Hand-off views
 --------------
@@ -370,11 +371,14 @@ scan-shift``, which shifts a pattern through every chain of the final netlist.
 Status
 ------
 
-The block is not signed off. The views come from run route-6, whose sign-off
-leaves functional setup at SS (-43.9 ps on 70 write-data paths into the
-plane-buffer macros), one shift hold path (-0.8 ps at FF) and 35 slew misses
-open. Every other check passes, among them the IR drop, DRC, LVS and the
-equivalence with the RTL. The AXI port registers lie up to 47.8 ps from the
-``core_clk`` mean, inside sign-off's bar of 50 ps but outside the 30 ps that
-the port budgets above assume, so the chip should allow 18 ps more on the AXI
-budgets until that is closed.
+The block is not signed off. The views come from run route-7, release 1.0,
+which a clean clone built with ``make signoff``. Its sign-off meets setup and
+hold in both modes at every corner (+0.8 ps of setup at SS, +3.3 ps of shift
+hold at FF) and leaves 35 slew misses open, 16 of them on the scan-control
+nets and 19 on one functional net. Every other check passes, among them the
+IR drop, DRC, LVS and the equivalence with the RTL. The port registers lie up
+to 32.0 ps (``core_clk``, AXI) and 31.7 ps (``pix_clk``, video) from their
+clock's mean, inside sign-off's bars but 2 ps outside the 30 ps that the port
+budgets above assume, so the chip should allow 2 ps more on those budgets
+until that is closed. The setup margin at SS is 0.8 ps, so a chip-level
+re-timing of the block with other parasitics may show small misses.

@@ -195,7 +195,7 @@ held low as sign-off times the functional mode::
 The route gate had judged setup with the scan controls free, where the shift
 paths count at the 1 ns period and read about -240 ps. It now holds them low
 for setup, as sign-off's ``func`` mode does, and keeps them free for hold.
-Detailed routing needed four iterations and 1 h 40 min on eight threads
+Detailed routing needed four iterations and 2 h 25 min on eight threads
 (22,715, 3,156 and 2,319 violations, then none), against 62 minutes in
 route-5, mostly M2 end-of-line and M3 shorts beside the new via stacks.
 
@@ -339,3 +339,217 @@ lists fifteen.
 and the SDC of both modes), each timing view in a session of its own. They were
 built in the working checkout, not from a fresh clone, and no release run from
 a clean checkout has been made.
+
+ECO on route-6
+--------------
+
+The ECO stage was run twice on route-6's routed database (runs eco-1 and
+eco-2), with the extracted parasitics of the final stage, whose setup figure
+at SS equals sign-off's (-43.9 ps).
+
+Eco-1 repaired slew and setup on the extracted parasitics (setup at SS from
+-43.9 to +10.1 ps, 79 cells resized, 16 pin swaps) and then timed every net
+on global-route estimates for hold, as the stage had been written to do. The
+estimates read hold at the pixel FIFO's write data 32 ps short and at the AXI
+capture registers' scan inputs 61 ps short, where extraction read +6.1 ps at
+FF; hold repair inserted nothing (RSZ-0064), and the incremental global route
+of 15,618 nets (the changed cells and all their neighbours within 2 um in
+three rows) stopped with congestion (GRT-0116).
+
+The stage now repairs slew, setup and hold on the extracted parasitics, with
+new nets carrying only their pin loads, which understates a new data path's
+delay and so errs on the safe side for hold; setup keeps a 10 ps margin for
+it. Hold is repaired with the scan controls free and then in the shift mode.
+Unchanged cells are locked in legalisation, and only the nets of changed
+cells and of their neighbours in the same row within 0.5 um are routed again.
+Early port registers get a trim buffer as at the tree. On route-6's
+extracted clocks the stage's own measure found none more than 20 ps early
+(largest offset 34.4 ps), where sign-off reports 47.8 ps; the two measures
+were not reconciled.
+
+Eco-2 ran that stage: 54 slew misses took 65 buffers, setup at SS went to
++10.1 ps and hold at FF to +10.1 ps (19 buffers in the functional pass, 74 in
+the shift pass), and 1,258 nets were routed again. Detailed routing left 5,640
+violations after its first pass (46 minutes, 28 GB) and was stopped in its
+second pass, because the release run's detailed routing needed the memory.
+Its sign-off has not run, so the stage is not shown to work on a routed
+database of this size.
+
+Route-7, the release run
+------------------------
+
+Route-6's setup miss came from global routing's estimate, which read the
+write data into the plane-buffer macros 44 ps better than extraction, while
+the flow repaired setup to 0.0 ps and no further. Its slew misses came the
+same way (up to 16% growth from global to detailed routing). Its shift-hold
+miss was on a scan input that only the clock-tree stage had repaired in the
+shift mode. And the flow's setup repair had timed the shift paths at the
+1 ns period, with the scan controls free, where about -246 ps on the scan
+inputs of four registers (the worst a fetcher staging register) took repair's effort.
+
+The flow now:
+
+- repairs functional setup after the tree and after global routing with the
+  scan controls held low, as sign-off times ``func``, and hold with them free;
+- keeps a setup margin of 50 ps (``SETUP_SLACK_MARGIN``) and a slew margin of
+  20% (``SLEW_MARGIN``) in every repair;
+- repairs hold at global routing with the scan controls free and then in the
+  shift mode, repairs functional setup again by moves that keep hold buffers
+  (sizing, pin swaps, rebuffering), and mends what is left in both modes with
+  a buffer at the pin.
+
+Route-7a, a clean clone of the flow without the second setup pass, showed
+why that pass is needed: the shift-mode hold pass at global routing put 64
+buffers in, 50 of them on the AXI capture registers' functional D inputs,
+whose hold the shift constraints time from the ports, and functional setup at
+SS fell from +50.0 to +3.6 ps. It was stopped before detailed routing, and
+route-7 took the flow with the second pass from global routing on, in the
+same clone, whose earlier stages the stamps showed unchanged::
+
+   global route slow: functional setup WNS 39.9 ps, TNS 0.0 ps, hold WNS 17.2 ps
+   global route fast: functional setup WNS 161.2 ps, TNS 0.0 ps, hold WNS 9.8 ps
+
+Detailed routing took seven passes and 2 h 36 min on eight threads (22,308,
+3,400, 2,361, 99 and 9 violations, then none); the run's own figures at the
+final stage read setup -88.8 ps at SS with the scan controls free, that is
+with the shift paths timed at 1 ns, which sign-off does not do.
+
+The sign-off of route-7 ran in two parts on the release clone: first
+``--record`` on the checks whose figures had moved (size, placement, slack,
+electrical, clocks, exceptions, constrained, routing, power; out folder
+``route7_record``), which renewed ``runs/signoff.csv`` and showed the slack
+row stale, then the whole sign-off by ``make signoff`` with the renewed record
+and pending list.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - route-6
+     - route-7
+   * - setup, func, SS
+     - -43.9 ps, 70 endpoints at the plane-buffer write data
+     - +0.8 ps (``u_axi_read.capture_id[0]`` to ``entry0_data[159]``)
+   * - hold, func, SS and FF
+     - +27.6 ps and +6.1 ps
+     - +23.9 ps and +6.2 ps
+   * - hold, scan_shift, FF
+     - -0.8 ps, 1 endpoint
+     - +3.3 ps (``scan_in[19]``)
+   * - ``electrical``, slew at SS
+     - 35 pins over, worst 371.6 ps, all on functional nets
+     - 35 pins over, worst 391.8 ps: 16 on scan-control nets (SE pins of 12
+       scan flops and three clock gates, a buffer of the ``scan_en`` tree) and
+       19 inputs of one functional net of 73 loads
+   * - port skew, ``core_clk`` and ``pix_clk`` at SS
+     - 47.8 ps and 14.1 ps
+     - 32.0 ps and 31.7 ps (specification 30 ps, sign-off's bar 50 ps)
+   * - clock-pin slew at TT
+     - 25.5 ps
+     - 27.9 ps
+   * - placed cells, utilisation
+     - 53,893, 55.5%
+     - 54,132, 55.6%
+   * - SLVT share
+     - 11.3%
+     - 11.6%
+   * - power at the workload
+     - 117.7 mW
+     - 117.7 mW
+
+The scan-control slew misses come from the change that made the repair after
+global routing time the functional mode: it holds ``scan_en`` and
+``scan_mode`` by case analysis, so ``repair_design`` there leaves their nets
+alone, and the repair that the route stage's first hook runs on them uses
+placement estimates and no slew margin. The functional net's misses were not
+traced in this run. The port registers moved within 32 ps of their means,
+but both clocks now lie 1.7 to 2.0 ps beyond the specification's 30 ps.
+
+The five worst paths of each mode and corner in route-7's sign-off
+(``route7_record``):
+
+.. code-block:: text
+
+   func SS setup     0.8  u_axi_read.capture_id[0] -> u_axi_read.entry0_data[159]
+                     9.8  u_axi_read.capture_id[0] -> u_axi_read.entry0_data[154]
+                    10.2  g_plane[1].u_fetch.control[3] -> g_plane[1].u_fetch.g_bank[0] (SRAM)
+                    12.2  g_plane[1].u_fetch.control[3] -> g_plane[1].u_fetch.g_bank[0] (SRAM)
+                    12.2  u_axi_read.capture_id[0] -> u_axi_read.entry0_data[156]
+   func SS hold     23.9  g_blend[2]...g_comp[1].stage1_src[5] -> g_plane[2].u_fetch.src_pair[17]
+                    24.1  g_blend[2]...stage2_weight[3] -> u_damage.pick_bottom[10]
+                    25.8  g_plane[1].u_fetch.rise0[8] -> g_plane[0].u_fetch.next_inside1
+                    26.8  g_blend[2]...stage3_src_total[0] -> u_axi_read.araddr_q[34]
+                    27.3  u_ring.cmd_data[122] -> u_axi_read.capture_data[155]
+   func TT setup   132.0  axi_arready -> u_axi_read.arvalid_q                      (port budget)
+                   143.7  axi_rdata[8] -> u_axi_read.capture_data[8]                (port budget)
+                   143.9  axi_rdata[236] -> u_axi_read.capture_data[236]
+                   144.0  axi_rdata[54] -> u_axi_read.capture_data[54]
+                   144.6  axi_rdata[56] -> u_axi_read.capture_data[56]
+   func TT hold     16.8  g_plane[1].u_fetch.rise0[8] -> g_plane[0].u_fetch.next_inside1
+                    19.7  g_blend[2]...stage1_src[5] -> g_plane[2].u_fetch.src_pair[17]
+                    19.7  u_config.compose_hactive[0] -> g_plane[2].u_fetch.pair_index[11]
+                    19.7  u_ring.cmd_data[127] -> u_axi_read.capture_data[146]
+                    19.7  u_ring.cmd_data[167] -> u_axi_read.capture_data[190]
+   func FF setup   166.1  axi_arready -> u_axi_read.arvalid_q                      (port budget)
+                   186.1  axi_rdata[54] -> u_axi_read.capture_data[54]
+                   186.5  axi_rdata[56] -> u_axi_read.capture_data[56]
+                   186.6  axi_rdata[250] -> u_axi_read.capture_data[250]
+                   186.6  axi_rdata[8] -> u_axi_read.capture_data[8]
+   func FF hold      6.2  g_plane[1].u_fetch.single_row -> g_plane[1].u_fetch.last_row
+                     9.3  g_plane[1].u_fetch.rise0[8] -> g_plane[0].u_fetch.next_inside1
+                     9.8  u_config.compose_hactive[0] -> g_plane[2].u_fetch.pair_index[11]
+                     9.9  u_config.active_plane[99] -> g_plane[0].u_fetch.row_address[39]
+                    10.7  g_blend[2].u_blend.valid[5] -> g_plane[2].u_fetch.pair_index[2]
+   shift SS setup  289.0  cfg_ring_base[12] -> u_ring.req_addr[37]                 (1.0 ns static bound)
+                   292.4  cfg_ring_base[12] -> u_ring.req_addr[34]
+                   293.4  cfg_ring_base[12] -> u_ring.req_addr[35]
+                   295.5  u_timing_gen.start_req_frame -> u_config.psr_count[5]
+                   295.6  cfg_ring_base[12] -> u_ring.req_addr[36]
+   shift SS hold    13.8  scan_in[21] -> u_config.timing_req[9]                    (scan input)
+                    16.2  scan_in[8] -> u_config.rect_top[45]
+                    18.2  scan_in[6] -> u_config.rect_bottom[190]
+                    19.8  scan_in[20] -> u_config.timing_req[120]
+                    22.6  scan_in[9] -> u_config.rect_top[144]
+   shift TT setup  366.1  u_timing_gen.vblank_toggle -> u_config.u_vblank_sync.stage1 (0.5 ns crossing bound)
+                   484.3  cfg_ring_base[12] -> u_ring.req_addr[37]
+                   489.6  cfg_ring_base[12] -> u_ring.req_addr[36]
+                   491.1  cfg_ring_base[12] -> u_ring.req_addr[34]
+                   492.7  cfg_ring_base[12] -> u_ring.req_addr[35]
+   shift TT hold    13.3  scan_in[20] -> u_config.timing_req[120]
+                    16.5  scan_in[8] -> u_config.rect_top[45]
+                    16.8  g_plane[1].u_fetch.rise0[8] -> g_plane[0].u_fetch.next_inside1
+                    18.9  scan_in[21] -> u_config.timing_req[9]
+                    19.5  scan_in[6] -> u_config.rect_bottom[190]
+   shift FF setup  401.3  u_timing_gen.vblank_toggle -> u_config.u_vblank_sync.stage1
+                   598.4  cfg_ring_base[12] -> u_ring.req_addr[37]
+                   599.4  cfg_ring_base[12] -> u_ring.req_addr[36]
+                   604.5  cfg_ring_base[12] -> u_ring.req_addr[38]
+                   605.0  cfg_ring_base[12] -> u_ring.req_addr[34]
+   shift FF hold     3.3  scan_in[19] -> u_config.timing_req[118]                  (scan input)
+                     6.2  g_plane[1].u_fetch.single_row -> g_plane[1].u_fetch.last_row
+                     6.8  scan_in[20] -> u_config.timing_req[120]
+                     9.3  g_plane[1].u_fetch.rise0[8] -> g_plane[0].u_fetch.next_inside1
+                     9.8  u_config.compose_hactive[0] -> g_plane[2].u_fetch.pair_index[11]
+
+Setup at SS keeps only 0.8 ps: the AXI read port's entry registers took the
+place of route-6's macro write data as the worst paths, which detailed routing
+again made slower than global routing had read (+39.9 ps there). Margins of
+this size do not survive a change of the database; they are listed as a
+weakness.
+
+``make signoff`` in the release clone built all views of the integration
+notes from route-7 into ``build/multihull_dpc/views`` (GDS, LEF, Liberty at SS
+and FF, netlist, SPEF, and the SDC of both modes), each timing view in a
+session of its own, from the README's command alone.
+
+The whole sign-off of route-7 (``make signoff`` in the release clone, out
+folder ``multihull_dpc``, 37 minutes on eight threads) gives SIGNOFF OPEN: 27
+checks pass and ``electrical`` is open under its row. Among the passes are
+``slack`` (36 items), ``clocks``, ``ir`` (1.53% on VDD, 10.7 mV at the FIFO
+macro; 1.34% on VSS, 9.39 mV at a clock buffer of the line buffer), ``drc``,
+``lvs``, ``equiv``, ``rtl`` (all but 7 of 9,757 registers proved, the 7 on 64
+random runs), ``gatesim``, ``crossings``, ``mutants`` and ``record``. The own
+checks pass: no removed cell at any stage, the floorplan and scan targets
+(51.7% synthesised, 54.0% placed), the Vt count (11.6% SLVT), the four-state
+reset and the scan shift through all 40 chains.
+

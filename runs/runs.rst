@@ -308,3 +308,15 @@ are in ps. A dash marks a figure the run did not produce.
      - 47,782 / -
      - -
      - Closure of the sign-off misses
+   * - route-7
+     - 3
+     - sign-off (release 1.0)
+     - +0.8
+     - 0.0
+     - -
+     - +6.2 (func FF), +3.3 (scan_shift FF)
+     - 0
+     - 0
+     - 47,766 / 54,132
+     - 51.7% / 55.6%
+     - Closure of the sign-off misses

@@ -13,58 +13,67 @@ clock and 16 SRAM macros (`PLANES` = 3).
 
 ![Routed layout](runs/routed.png)
 
-The picture is the routed layout of run `route-6` (the plane buffers under the
-AXI strip in the north, the partial-frame buffer in the south-east, the pixel
-FIFO on the east edge).
+The picture is the routed layout of run `route-7`, the release run (the
+plane buffers under the AXI strip in the north, the partial-frame buffer in
+the south-east, the pixel FIFO on the east edge).
 
 ## Status
 
-The block is **not signed off**. The RTL is frozen (commit 7f2292a). The last
-full run, `route-6`, built the design from synthesis to GDS and the hand-off
-views with the flow of commit e84c74e, and its whole sign-off leaves two checks
-open, both listed in `signoff/pending`:
+The block is **not signed off**. The RTL is frozen (commit 7f2292a). Release
+1.0 (tag `v1.0`) is run `route-7`: a clean clone of the repository built the design from
+synthesis to GDS and the hand-off views with `make signoff` (flow of commit
+f7e79e0; the route stage was started again in the same clone after
+`route-7a`, and the stamps showed every earlier stage unchanged). Its whole
+sign-off, on commit 0122710 with the record renewed from the run, gives
+SIGNOFF OPEN (27 checks pass), and one check stays open in
+`signoff/pending`:
 
-- `slack`: functional setup at SS misses by 43.9 ps on 70 endpoints, the
-  write-data paths into the plane-buffer macros, and shift hold at FF misses
-  by 0.8 ps on one scan input.
-- `electrical`: 35 pins over the 320 ps slew limit at SS, worst 371.6 ps, on
-  functional nets lengthened by detailed routing.
+- `electrical`: 35 pins over the 320 ps slew limit at SS, worst 391.8 ps: 16
+  on the scan-control nets, which the flow's repair after global routing
+  leaves alone because it holds the scan controls by case analysis, and 19
+  on one functional net of 73 loads, not yet traced.
 
-Every other sign-off check passes on `route-6`, among them `rtl`, `ir`,
-`clocks`, `drc`, `lvs`, `equiv`, `gatesim`, `crossings`, `routing` and the port
-budgets. The own `port_skew_core` row is open too: the AXI port registers lie
-up to 47.8 ps from the `core_clk` mean against the specification's 30 ps
-(sign-off's bar is 50 ps). The ECO stage (`make eco`) repairs setup, hold and
-slew on the routed database and was started on `route-6`; its own sign-off,
-which decides whether its database replaces the flow's, has not run.
+Setup and hold are met in both modes at all three corners, with +0.8 ps of
+setup at SS and +3.3 ps of shift hold at FF. Every other sign-off check
+passes on `route-7` or has nothing to judge (`lock` only where the lock
+folder is present, as in CI). Two own rows are open: the port registers lie up to
+32.0 ps (`core_clk`) and 31.7 ps (`pix_clk`) from their clock's mean against
+the specification's 30 ps (sign-off's bars, 50 and 142.9 ps, pass). The own
+checks (removed cells, floorplan and scan targets, Vt count, four-state
+reset, scan shift through all 40 chains) pass on `route-7`.
 
 The design is one flat level, so the sign-off timing is the flat timing.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Throughput once primed | 2 pixels a core cycle | 2.000 | testbench `+test=workload` |
-| Setup, func, SS (5% OCV, 3% uncertainty) | met | -43.9 ps on 70 endpoints (open); +109.6 ps at TT, +163.8 ps at FF | `route-6` sign-off |
-| Hold, func, SS to FF | met | +27.6 ps at SS, +16.8 ps at TT, +6.1 ps at FF | `route-6` sign-off |
-| Setup and hold, scan_shift, SS to FF | met | setup +283.3 ps; hold -0.8 ps at FF on one scan input (open) | `route-6` sign-off |
-| Port registers against their clock's mean | within 30 ps | core_clk 47.8 ps (open); pix_clk 14.1 ps | `route-6` sign-off |
-| SRAM clock pins ahead of the register mean (review R7) | 40 to 60 ps at SS | 38.5 to 54.4 ps at the tree (one macro 1.5 ps short); 9 hold buffers end at SRAM inputs | `route-6` clock tree |
-| Synthesised cells | about 50,000 | 47,766 (53,893 placed) | `route-6` |
-| Removed cells of the cell list | none in any netlist | none, synthesis to the final database | `make check-cells` on `route-6` |
-| Die and core | rectangle of 1.6:1 | die 263.52 x 166.32 um, core 259.2 x 162.0 um | `route-6` |
-| Utilisation | 52% at the start | 51.7% synthesised, 53.9% placed, 55.5% routed | `route-6` |
-| Scan chains | 40, at most 300 flops, balanced | 37 of 239 or 240 (core_clk), 3 of 197 or 198 (pix_clk), all shifted clean | `make scan-shift` on `route-6` |
-| SLVT share | at most 35% of instances | 11.3% routed | `make vt-mix` on `route-6` |
-| Static IR drop per rail | at most 2% | 1.53% VDD (10.7 mV), 1.27% VSS (8.88 mV) | `route-6` sign-off |
-| DRC, LVS | clean | no DRC marker outside the classes that stock blocks break; LVS traced clean | `route-6` sign-off |
-| Clock pins, slew at TT | at most 60 ps | 25.5 ps worst | `route-6` sign-off |
-| Equivalence with the RTL | proved | every output, register, clock, reset and macro input; 6 points rest on random runs | `route-6` sign-off |
-| Power at the workload | none set | 117.7 mW, 105.2 mW of it in the macros (estimate) | `route-6` sign-off |
+| Setup, func, SS (5% OCV, 3% uncertainty) | met | +0.8 ps; +132.0 ps at TT, +166.1 ps at FF | `route-7` sign-off |
+| Hold, func, SS to FF | met | +23.9 ps at SS, +16.8 ps at TT, +6.2 ps at FF | `route-7` sign-off |
+| Setup and hold, scan_shift, SS to FF | met | setup +289.0 ps; hold +3.3 ps at FF | `route-7` sign-off |
+| Port registers against their clock's mean | within 30 ps | core_clk 32.0 ps, pix_clk 31.7 ps at SS (open) | `route-7` sign-off |
+| Slew at every pin | at most 320 ps | 35 pins over at SS, worst 391.8 ps (open) | `route-7` sign-off |
+| SRAM clock pins ahead of the register mean (review R7) | 40 to 60 ps at SS | 38.6 to 54.5 ps at the tree (one macro 1.4 ps short) | `route-7` clock tree |
+| Synthesised cells | about 50,000 | 47,766 (54,132 placed) | `route-7` |
+| Removed cells of the cell list | none in any netlist | none, synthesis to the final database | `make check-cells` on `route-7` |
+| Die and core | rectangle of 1.6:1 | die 263.52 x 166.32 um, core 259.2 x 162.0 um | `route-7` |
+| Utilisation | 52% at the start | 51.7% synthesised, 54.0% placed, 55.6% routed | `route-7` |
+| Scan chains | 40, at most 300 flops, balanced | 37 of 239 or 240 (core_clk), 3 of 197 or 198 (pix_clk), all shifted clean | `make scan-shift` on `route-7` |
+| SLVT share | at most 35% of instances | 11.6% routed | `make vt-mix` on `route-7` |
+| Static IR drop per rail | at most 2% | 1.53% VDD (10.7 mV at the FIFO macro), 1.34% VSS (9.39 mV) | `route-7` sign-off |
+| DRC, LVS | clean | `drc` passes (258 rules of the deck); `lvs` traced the metal and vias to the cells' pins clean (the kit has no LVS deck) | `route-7` sign-off |
+| Clock pins, slew at TT | at most 60 ps | 27.9 ps worst | `route-7` sign-off |
+| Equivalence with the RTL | proved | every output, register, clock, reset and macro input against the synthesised netlist; against the RTL all but 7 of 9,757 registers proved, those 7 on 64 random runs | `route-7` sign-off |
+| Power at the workload | none set | 117.7 mW, 105.2 mW of it in the macros (estimate) | `route-7` sign-off |
 
-The `route-6` figures come from the files of commit e84c74e (flow and
+The `route-7` figures come from the files of commit f7e79e0 (flow and
 constraints unchanged since), and its sign-off figures are kept in
-`runs/signoff.csv`. Coverage (99.2% of lines, 98.4% of branches) and mutants
-(29 of 30 and 20 of 20) are measured in CI, last on commit 6499728 in 1,554 s,
-with the detailed routing of `route-6` running beside it on eight threads.
+`runs/signoff.csv`. Coverage and mutants are measured in CI; CI last passed
+on commit 7110b07 in 1,278 s, and a local run of `.ci/run` with an empty
+home passed on f7e79e0 in 1,411 s on six threads, beside `route-7`'s detailed
+routing. The release run took about four hours on eight threads to the
+views (34 minutes to the end of the clock-tree stage, 30 for global routing,
+2 h 36 min for detailed routing, 11 for the final stage, GDS and views), then
+about half an hour of sign-off.
 
 ## Tools
 
@@ -87,7 +96,8 @@ the floorplan and scan target check and its failing case, the Vt count, and
 `signoff run --early` on the placed database.
 
 `make signoff` builds everything from a clean checkout to GDS and the hand-off
-views (about two and a half hours on eight threads), runs the whole sign-off
+views (about four hours on eight threads, two and a half of them in
+detailed routing), runs the whole sign-off
 and then the project's own checks: the removed-cell check on every stage, the
 floorplan and scan targets, the Vt count, the four-state reset check and the
 scan shift through all 40 chains.
@@ -108,10 +118,20 @@ scan shift through all 40 chains.
 
 ## Known weaknesses
 
-- The `pix_clk` port registers behind the timing generator's clock gate drift
-  late during routing. The trim step after the tree only delays early
-  registers, and an attempt to lift late ones up the tree did not settle
-  (run record Closure of the sign-off misses).
+- The `pix_clk` port registers behind the timing generator's clock gate
+  drift late during routing (31.7 ps from the mean in `route-7`), and the
+  AXI port registers early (32.0 ps). The trim step after the tree only
+  delays early registers, and an attempt to lift late ones up the tree did
+  not settle (run record Closure of the sign-off misses).
+- Setup at SS keeps 0.8 ps and shift hold at FF 3.3 ps in `route-7`. The
+  flow repairs setup to a 50 ps margin; global routing read +39.9 ps after
+  the hold passes, and detailed routing brought the AXI read port's entry
+  registers down to +0.8 ps.
+- Repair after global routing holds the scan controls by case analysis, so
+  it leaves the `scan_en` and `scan_mode` nets to the earlier repair on
+  placement estimates, which has no slew margin: 16 of `route-7`'s 35 slew
+  misses lie on them. The other 19 lie on one functional net of 73 loads and
+  were not traced.
 - The flow repairs functional setup with the scan controls held low, as
   sign-off's `func` mode times it, and hold with them free and then in the
   `scan_shift` mode. The shift constraints also time the functional D inputs
@@ -134,8 +154,8 @@ scan shift through all 40 chains.
   measured. Electromigration is not judged, because the kit gives no current
   limits. The grid's review finished after run route-6 had started, and it
   changed the derivation, not the grid.
-- In the `rtl` check, five or six bits of `g_blend[2]`'s `stage2_src_carry`
-  rest on 64 random runs of 20,000 cycles rather than a proof.
+- In the `rtl` check, seven bits of the blend stages' `stage2_src_carry`
+  rest on 64 random runs of 20,000 cycles rather than a proof (`route-7`).
 - Synthesis removes 193 register bits of the RTL as constant (the edge bits
   of the blend multipliers' carry-save stages, `axi_arid[2]`) and 93 that
   nothing reads (87 bits of the ring's packet register, plane 0's alpha). The
