@@ -77,7 +77,8 @@ foreach path_end [find_timing_paths -from [get_ports {axi_arready axi_rvalid axi
   dict set port_registers [get_full_name [[[$path_end vertex] pin] instance]] 1
 }
 foreach path_end [find_timing_paths -to [get_ports {axi_* vid_* evt_*}] -path_delay max -group_path_count 20000 -endpoint_path_count 1] {
-  foreach pin [lreverse [[$path_end path] pins]] {
+  # the path's pins run from the port back to the register's clock pin and on through the tree
+  foreach pin [[$path_end path] pins] {
     if {[sta::is_clock $pin]} {
       dict set port_registers [get_full_name [$pin instance]] 1
       break

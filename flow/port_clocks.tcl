@@ -1,7 +1,23 @@
-# port registers within 20 ps of their clock's mean register arrival at both corners
+# port registers within a window of their clock's mean register arrival at both corners
+# sourced after the tree on placement parasitics, and again after global routing on its parasitics, since
+# routing moves the clock arrivals (in route-7, core_clk registers by -26 to +17 ps from global routing to
+# extraction, 1st to 99th percentile); until route-7 the step left out the registers that drive output ports
 # the tree reaches the free-running port registers about 40 ps ahead of the gated majority, so early ones
-# get a trim buffer on their own branch of the leaf net
-set port_window 20e-12
+# get a trim buffer on their own branch of the leaf net; once none is early, late ones move to an earlier leaf
+# net of the same clock gate or free-running trunk nearby, which clocks them with the same edge
+# set before sourcing: port_window (default 20 ps), port_parasitics (-placement), port_stage (name tag)
+if {![info exists port_window]} {
+  set port_window 20e-12
+}
+if {![info exists port_parasitics]} {
+  set port_parasitics -placement
+}
+if {![info exists port_stage]} {
+  set port_stage ""
+}
+set port_reach 30.0
+set block [ord::get_db_block]
+set block_dbu [$block getDbUnitsPerMicron]
 set trim_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 
 set port_inputs [get_ports {axi_arready axi_rvalid axi_rid[*] axi_rdata[*] axi_rresp[*] axi_rlast vid_link_ready}]
@@ -11,7 +27,8 @@ foreach path_end [find_timing_paths -from $port_inputs -path_delay max -group_pa
   dict set port_registers [get_full_name [[[$path_end vertex] pin] instance]] 1
 }
 foreach path_end [find_timing_paths -to $port_outputs -path_delay max -group_path_count 20000 -endpoint_path_count 1] {
-  foreach pin [lreverse [[$path_end path] pins]] {
+  # the path's pins run from the port back to the register's clock pin and on through the tree
+  foreach pin [[$path_end path] pins] {
     if {[sta::is_clock $pin]} {
       dict set port_registers [get_full_name [$pin instance]] 1
       break
@@ -19,18 +36,50 @@ foreach path_end [find_timing_paths -to $port_outputs -path_delay max -group_pat
   }
 }
 
+# the gate or clock port at the head of a clock net, through the tree's buffers
+proc port_clock_root {net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    if {[llength [$net getBTerms]]} {
+      return "port [[lindex [$net getBTerms] 0] getName]"
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      return "gate [$inst getName]"
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return ""
+}
+
+proc port_clock_driver_xy {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [[$iterm getInst] getLocation]
+    }
+  }
+  return ""
+}
+
 for {set round 0} {$round < 6} {incr round} {
-  estimate_parasitics -placement
+  estimate_parasitics $port_parasitics
   sta::worst_slack_cmd max
   set early [dict create]
+  set late {}
   set worst 0.0
+  # every register's offset from its clock's mean, the largest of the corners, and each leaf net's mean offset
+  set net_offsets [dict create]
   foreach clock {core_clk pix_clk} {
     lassign [::clock_arrival::measure $clock] name pins means
     dict for {pin corners} $pins {
-      set inst [get_full_name [$pin instance]]
-      if {![dict exists $port_registers $inst]} {
-        continue
-      }
       set offset 0.0
       dict for {corner time} $corners {
         set off [expr {$time - [dict get $means $corner]}]
@@ -38,15 +87,72 @@ for {set round 0} {$round < 6} {incr round} {
           set offset $off
         }
       }
+      set iterm [sta::sta_to_db_pin $pin]
+      set net [$iterm getNet]
+      dict lappend net_offsets [$net getName] $offset
+      set inst [get_full_name [$pin instance]]
+      if {![dict exists $port_registers $inst]} {
+        continue
+      }
       set worst [expr {max($worst, abs($offset))}]
       if {$offset < -$port_window} {
-        set iterm [sta::sta_to_db_pin $pin]
-        dict lappend early [[$iterm getNet] getName] $iterm
+        dict lappend early [$net getName] $iterm
+      } elseif {$offset > $port_window && ![string match port_trim_* [$net getName]]} {
+        lappend late [list $iterm $offset]
       }
     }
   }
-  utl::report "Port register clocks, round [expr {$round + 1}]: [dict size $early] leaf nets trimmed, worst [format %.1f [expr {$worst * 1e12}]] ps off"
+
+  # once none is early, a late register moves to the leaf net of its own gate or trunk within reach whose
+  # registers lie nearest the mean, within the window and at least half the window earlier than it, one register
+  # a net and round
+  set moved 0
   if {[dict size $early] == 0} {
+    set roots [dict create]
+    foreach {net_name offsets} $net_offsets {
+      set mean_offset [expr {[tcl::mathop::+ {*}$offsets] / [llength $offsets]}]
+      if {abs($mean_offset) > $port_window} {
+        continue
+      }
+      set net [$block findNet $net_name]
+      set root [port_clock_root $net]
+      if {$root ne ""} {
+        dict lappend roots $root [list $net $mean_offset]
+      }
+    }
+    set taken [dict create]
+    foreach entry [lsort -real -decreasing -index 1 $late] {
+      lassign $entry iterm offset
+      set root [port_clock_root [$iterm getNet]]
+      if {$root eq "" || ![dict exists $roots $root]} {
+        continue
+      }
+      lassign [[$iterm getInst] getLocation] x y
+      set best ""
+      set best_offset 1.0
+      foreach candidate [dict get $roots $root] {
+        lassign $candidate net mean_offset
+        if {[dict exists $taken [$net getName]] || $mean_offset > $offset - $port_window / 2} {
+          continue
+        }
+        lassign [port_clock_driver_xy $net] nx ny
+        set distance [expr {(abs($nx - $x) + abs($ny - $y)) / double($block_dbu)}]
+        if {$distance <= $port_reach && abs($mean_offset) < $best_offset} {
+          set best $net
+          set best_offset [expr {abs($mean_offset)}]
+        }
+      }
+      if {$best ne ""} {
+        $iterm disconnect
+        $iterm connect $best
+        dict set taken [$best getName] 1
+        incr moved
+      }
+    }
+  }
+
+  utl::report "Port register clocks$port_stage, round [expr {$round + 1}]: [dict size $early] leaf nets trimmed, $moved of [llength $late] late registers moved, worst [format %.1f [expr {$worst * 1e12}]] ps off"
+  if {[dict size $early] == 0 && $moved == 0} {
     break
   }
 

@@ -42,6 +42,20 @@ set ::clock_tree_built 1
 unset_case_analysis [get_ports {scan_en scan_mode scan_in[*]}]
 global_route -start_incremental
 estimate_parasitics -global_routing
+# slew and capacitance first, with the scan controls free: the flow's repair after global routing holds them
+# by case analysis and leaves their nets alone (route-7: scan-enable pins up to 391.8 ps at SS)
+# the margin is 30%: in route-7, slews read up to 1.34 times their global-route estimate on the extracted
+# parasitics near the limit (a functional net of 73 loads, 251.8 ps estimated, 338.0 ps extracted), and no pin
+# estimated under 224 ps read over 300.8 ps
+set_dont_use $::env(DONT_USE_CELLS)
+repair_design -slew_margin 30
+# port registers against their clock's mean again, on global-route parasitics, which in route-7 read the port
+# registers' offsets 1.1 to 1.4 times as far from the mean as the extracted ones (43.5 ps for 32.0 ps at SS)
+set port_window 20e-12
+set port_parasitics -global_routing
+set port_stage " after global routing"
+source [file join $::flow_dir port_clocks.tcl]
+estimate_parasitics -global_routing
 repair_timing_helper -hold
 shift_constraints
 estimate_parasitics -global_routing
