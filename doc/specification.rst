@@ -1288,9 +1288,21 @@ clock's mean arrival. The tree reaches the free-running registers, among them
 most port registers, before the gated ones, which are the majority and set the
 mean. After the tree, each leaf net whose port registers arrive more than
 20 ps early at either corner gets a trim buffer that drives those registers
-alone, and the step repeats until none is left (``flow/port_clocks.tcl``). The
-``pix_clk`` port registers behind the timing generator's clock gate drift
-late during routing, which this step cannot see.
+alone, and the step repeats until none is left (``flow/port_clocks.tcl``).
+Once none is early, a port register more than 20 ps late moves to the leaf
+net of its own clock gate (or of the free-running trunk) within 30 µm whose
+registers lie nearest the mean, within 20 ps of it and at least 10 ps earlier
+than the register; each net takes one register a round. The port registers are
+the registers that capture an input port and those that launch an output
+port. The step runs after the tree on placement parasitics and again after
+global routing on its parasitics, because routing moves the clock arrivals:
+from global routing to extraction, the ``core_clk`` registers of run route-7
+moved by -26 to +17 ps (1st to 99th percentile), and the port registers'
+offsets read 1.1 to 1.4 times as far from the mean at global route as
+extracted. Up to run route-7 the step left out the output-port registers,
+whose paths it read from the wrong end; the worst port registers of that run,
+``axi_arid[3]`` (32.0 ps early) and ``vid_data[0]`` (31.7 ps late), both
+drive outputs.
 
 Clock gates (``dpc_clock_gate``, ICG cells with the test enable from
 ``scan_en``) stop each fetcher, each blend stage, the partial-frame buffer, the
@@ -1338,7 +1350,13 @@ port buffer, so in functional mode the scan outputs are constant.
 The functional constraints hold ``scan_en``, ``scan_mode`` and the scan inputs
 low by case analysis. The flow lifts that case analysis while it buffers ports
 and repairs, so the scan nets are buffered like others, and after the
-functional repair it repairs hold once more with the shift constraints.
+functional repair it repairs hold once more with the shift constraints. The
+flow's own repair after global routing times the functional mode, with the
+scan controls held, so the route gate repairs slew again with them free, at a
+margin of 30%: in run route-7 the scan-enable pins already read 343.8 ps at
+global route and 391.8 ps extracted, and near the 320 ps limit the extracted
+slews read up to 1.34 times the global-route estimate, while no pin estimated
+under 224 ps read over 300.8 ps.
 
 Cell list and threshold voltages
 --------------------------------

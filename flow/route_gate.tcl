@@ -51,6 +51,9 @@ set_dont_use $::env(DONT_USE_CELLS)
 repair_design -slew_margin 30
 # port registers against their clock's mean again, on global-route parasitics, which in route-7 read the port
 # registers' offsets 1.1 to 1.4 times as far from the mean as the extracted ones (43.5 ps for 32.0 ps at SS)
+# the clock-arrival helpers come with the functional constraints, which hold the scan controls again
+source $::env(CLOCK_TREE_SDC)
+unset_case_analysis [get_ports {scan_en scan_mode scan_in[*]}]
 set port_window 20e-12
 set port_parasitics -global_routing
 set port_stage " after global routing"

@@ -553,3 +553,49 @@ checks pass: no removed cell at any stage, the floorplan and scan targets
 (51.7% synthesised, 54.0% placed), the Vt count (11.6% SLVT), the four-state
 reset and the scan shift through all 40 chains.
 
+
+Route-7's last misses traced (diag-7)
+-------------------------------------
+
+Run diag-7 read route-7's databases again, with no new layout: the global-route
+database with global routing run again and its parasitics estimated, then the
+extracted parasitics of the final database, both at SS with the scan controls
+free, and the clock arrival of every register under each.
+
+Slew. The scan-enable pins that sign-off reads at 391.8 ps already read
+343.8 ps at global route, so a repair there would have seen them; the flow's
+repair after global routing skipped them because it holds the scan controls
+by case analysis. The functional net of 73 loads (``net5300``, a BUFx10 from
+placement repair driving the B inputs of 73 OA211 gates over 27 µm) reads
+251.8 ps at global route and 338.0 ps extracted, 1.34 times as much, just
+under the 256 ps that a 20% margin repairs to. Over all 3,868 pins that read
+more than 200 ps extracted, the median ratio is 0.95, and no pin estimated
+under 224 ps (a 30% margin) reads more than 300.8 ps extracted.
+
+Port registers. The port step found the registers that capture input ports,
+but none that launch output ports: it read each output path's pins from the
+wrong end and took the clock port for the register. The worst port registers
+of route-7, ``u_axi_read.axi_arid[3]`` (32.0 ps early) and
+``u_timing_gen.vid_data[0]`` (31.7 ps late), both launch outputs and were
+never trimmed. The input-port registers lay from -13.3 to +29.3 ps. At global
+route the two worst read -43.5 and +43.3 ps, and from global routing to
+extraction the ``core_clk`` registers' offsets moved by -25.6 to +17.4 ps (1st
+to 99th percentile; ``pix_clk`` -12.3 to +6.1 ps).
+
+Changes, all for the next full run, route-8:
+
+- the port step reads output paths from the right end, so output-port
+  registers are trimmed too; once none is early, a register more than 20 ps
+  late moves to a leaf net of its own clock gate or trunk within 30 µm that
+  lies within 20 ps of the mean and at least 10 ps earlier; and the step runs
+  again after global routing, on its parasitics (``flow/port_clocks.tcl``,
+  ``flow/route_gate.tcl``). The ECO's port step had the same fault and was
+  fixed alike;
+- the route gate repairs slew with the scan controls free at a margin of 30%
+  before its hold passes.
+
+Run cts-8 built the tree with the new step from route-7's placed database in a
+variant of the main build (six threads): with the output-port registers
+counted, the first round found them up to 42.3 ps off; 48 leaf nets got a trim
+buffer and 17 late registers moved, leaving 25.0 ps on placement estimates,
+two late registers having no earlier net within reach.
