@@ -5,7 +5,9 @@
 # the tree reaches the free-running port registers about 40 ps ahead of the gated majority, so early ones
 # get a trim buffer on their own branch of the leaf net; once none is early, late ones move to an earlier leaf
 # net of the same clock gate or free-running trunk nearby, which clocks them with the same edge
-# set before sourcing: port_window (default 20 ps), port_parasitics (-placement), port_stage (name tag)
+# set before sourcing: port_window (default 20 ps), port_parasitics (-placement), port_stage (name tag), and
+# port_refresh, a script run after each round's changes (after global routing: legalise and route them, so
+# that the next estimate has routes for every net)
 if {![info exists port_window]} {
   set port_window 20e-12
 }
@@ -14,6 +16,9 @@ if {![info exists port_parasitics]} {
 }
 if {![info exists port_stage]} {
   set port_stage ""
+}
+if {![info exists port_refresh]} {
+  set port_refresh ""
 }
 set port_reach 30.0
 set block [ord::get_db_block]
@@ -175,5 +180,7 @@ for {set round 0} {$round < 6} {incr round} {
     $trim setLocation [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
     $trim setPlacementStatus PLACED
   }
+  global_connect
+  eval $port_refresh
 }
 global_connect

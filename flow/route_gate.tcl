@@ -57,6 +57,14 @@ unset_case_analysis [get_ports {scan_en scan_mode scan_in[*]}]
 set port_window 20e-12
 set port_parasitics -global_routing
 set port_stage " after global routing"
+# the estimator needs routes for the nets that repair and the port step change (EST-0104 otherwise), so each
+# change is legalised and routed before the next estimate
+set port_refresh {
+  detailed_placement
+  global_route -end_incremental
+  global_route -start_incremental
+}
+eval $port_refresh
 source [file join $::flow_dir port_clocks.tcl]
 estimate_parasitics -global_routing
 repair_timing_helper -hold
