@@ -57,8 +57,7 @@ unset_case_analysis [get_ports {scan_en scan_mode scan_in[*]}]
 set port_window 20e-12
 set port_parasitics -global_routing
 set port_stage " after global routing"
-# the estimator needs routes for the nets that repair and the port step change (EST-0104 otherwise), so each
-# change is legalised and routed before the next estimate
+# each round's changes are legalised and routed before the next estimate
 set port_refresh {
   detailed_placement
   global_route -end_incremental
@@ -66,6 +65,10 @@ set port_refresh {
 }
 eval $port_refresh
 source [file join $::flow_dir port_clocks.tcl]
+# cell edits made through the database leave the estimator's list of stale nets filled, which only a
+# placement estimate empties: repair then stops on EST-0104 (inconsistent parasitics state) in route-8a and
+# route-8b, so a placement estimate comes before the global-route one
+estimate_parasitics -placement
 estimate_parasitics -global_routing
 repair_timing_helper -hold
 shift_constraints

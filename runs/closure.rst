@@ -599,3 +599,18 @@ variant of the main build (six threads): with the output-port registers
 counted, the first round found them up to 42.3 ps off; 48 leaf nets got a trim
 buffer and 17 late registers moved, leaving 25.0 ps on placement estimates,
 two late registers having no earlier net within reach.
+
+Two attempts stopped in the global-route stage before route-8 ran whole:
+
+- grt-8 (the main build's variant, on cts-8's tree) stopped in the route
+  gate with ``invalid command name "::clock_arrival::measure"``: the stage
+  loads the written constraints, which lack the clock-arrival helpers, so the
+  gate now sources the functional constraints before its port step.
+- route-8a (the release clone, at commit aa83d32) reached the port step after
+  global routing (slew repair with the scan controls free: 233 buffers on
+  136 nets; port step: 8 leaf nets trimmed, 31.3 ps worst on its estimates,
+  two late registers with no earlier net within reach) and then stopped in
+  hold repair on ``EST-0104`` (inconsistent parasitics): the port step's cell
+  edits left nets without routes. The gate now legalises and routes each
+  round's changes (``detailed_placement``, ``global_route -end_incremental``,
+  ``-start_incremental``) before the next estimate.

@@ -68,9 +68,9 @@ The design is one flat level, so the sign-off timing is the flat timing.
 The `route-7` figures come from the files of commit f7e79e0 (flow and
 constraints unchanged since), and its sign-off figures are kept in
 `runs/signoff.csv`. Coverage and mutants are measured in CI; CI last passed
-on commit 7110b07 in 1,278 s, and a local run of `.ci/run` with an empty
-home passed on f7e79e0 in 1,411 s on six threads, beside `route-7`'s detailed
-routing. The release run took about four hours on eight threads to the
+on commit 929c7a4 (release 1.0) in 1,437 s, and a local run of `.ci/run` with
+an empty home passed on f7e79e0 in 1,411 s on six threads, beside `route-7`'s
+detailed routing. The release run took about four hours on eight threads to the
 views (34 minutes to the end of the clock-tree stage, 30 for global routing,
 2 h 36 min for detailed routing, 11 for the final stage, GDS and views), then
 about half an hour of sign-off.
