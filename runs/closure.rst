@@ -610,7 +610,39 @@ Two attempts stopped in the global-route stage before route-8 ran whole:
   global routing (slew repair with the scan controls free: 233 buffers on
   136 nets; port step: 8 leaf nets trimmed, 31.3 ps worst on its estimates,
   two late registers with no earlier net within reach) and then stopped in
-  hold repair on ``EST-0104`` (inconsistent parasitics): the port step's cell
-  edits left nets without routes. The gate now legalises and routes each
-  round's changes (``detailed_placement``, ``global_route -end_incremental``,
-  ``-start_incremental``) before the next estimate.
+  hold repair on ``EST-0104`` (inconsistent parasitics state). The gate then
+  legalised and routed each round's changes (``detailed_placement``,
+  ``global_route -end_incremental``, ``-start_incremental``) before the next
+  estimate.
+- route-8b (the release clone, commit 64e80ee, the tree built again on 14
+  threads since the port step's file had changed) stopped at the same place:
+  the port step trimmed 8 leaf nets in three rounds (31.3 ps worst on its
+  estimates) and hold repair gave ``EST-0104`` again.
+- est-8, a case on cts-8's tree: one trim buffer added through the database
+  inside an incremental global route, then a global-route estimate, still
+  gave ``EST-0104`` in repair; with a placement estimate ahead of the
+  global-route one, repair ran. Cell edits through the database fill the
+  estimator's list of stale nets, and of the two estimates only the placement
+  one empties it, so the gate now runs both after the port step.
+
+Route-8
+-------
+
+Route-8 is a clean clone of the repository built with ``make signoff``:
+synthesis to placement at commit eb718aa on eight threads, the tree again at
+commit 64e80ee and the route stage at commit 1a6104f, both on 14 threads (the
+stamps showed every earlier stage unchanged at each restart; the route stage
+carries the whole fix of diag-7).
+
+At global route, after the route gate (figures of the gate's own report):
+
+- slew repair with the scan controls free at a 30% margin: 233 buffers on
+  136 nets;
+- port step: 8 leaf nets trimmed in three rounds, 31.3 ps worst on
+  global-route estimates, two late registers without an earlier leaf net of
+  their gate within 30 µm;
+- hold: 29 buffers with the scan controls free, 74 in the shift mode, 3
+  endpoints mended at the pin;
+- functional setup WNS +43.9 ps at SS (route-7: +39.9) and +157.3 ps at FF,
+  TNS 0; hold WNS +19.5 ps at SS and +10.5 ps at FF (route-7: +17.2 and +9.8);
+  no overflow on any layer.

@@ -320,3 +320,75 @@ are in ps. A dash marks a figure the run did not produce.
      - 47,766 / 54,132
      - 51.7% / 55.6%
      - Closure of the sign-off misses
+   * - diag-7
+     - 3
+     - analysis of route-7's databases
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 47,766 / 54,132
+     - -
+     - Closure of the sign-off misses
+   * - cts-8
+     - 3
+     - clock tree (route-7's placement, main build)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 47,766 / -
+     - -
+     - Closure of the sign-off misses
+   * - grt-8
+     - 3
+     - global route, stopped in the route gate
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 47,766 / -
+     - -
+     - Closure of the sign-off misses
+   * - route-8a
+     - 3
+     - global route, stopped in the route gate
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 47,766 / -
+     - -
+     - Closure of the sign-off misses
+   * - route-8b
+     - 3
+     - global route, stopped in the route gate
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 47,766 / -
+     - -
+     - Closure of the sign-off misses
+   * - route-8
+     - 3
+     - detailed route (running when recorded)
+     - +43.9 (global route)
+     - 0.0
+     - -
+     - +19.5 (SS), +10.5 (FF), global route
+     - 0
+     - -
+     - 47,766 / -
+     - 51.7% / -
+     - Closure of the sign-off misses

@@ -42,6 +42,16 @@ the specification's 30 ps (sign-off's bars, 50 and 142.9 ps, pass). The own
 checks (removed cells, floorplan and scan targets, Vt count, four-state
 reset, scan shift through all 40 chains) pass on `route-7`.
 
+Since release 1.0 the flow has changed for the open items (commits eb718aa
+to 1a6104f; run record Closure of the sign-off misses, sections diag-7 and
+route-8): the port-register step had left out the registers that drive
+output ports, which hold both worst port registers of `route-7`, and now
+counts them, moves late registers to an earlier leaf net of their clock gate
+and runs again after global routing; and the route gate repairs slew with the
+scan controls free at a 30% margin. Run `route-8` builds the design with this
+flow from a clean clone; its sign-off has not run yet, so the figures below
+are `route-7`'s.
+
 The design is one flat level, so the sign-off timing is the flat timing.
 
 | Target | Specification | Measured | Run |
@@ -65,8 +75,7 @@ The design is one flat level, so the sign-off timing is the flat timing.
 | Equivalence with the RTL | proved | every output, register, clock, reset and macro input against the synthesised netlist; against the RTL all but 7 of 9,757 registers proved, those 7 on 64 random runs | `route-7` sign-off |
 | Power at the workload | none set | 117.7 mW, 105.2 mW of it in the macros (estimate) | `route-7` sign-off |
 
-The `route-7` figures come from the files of commit f7e79e0 (flow and
-constraints unchanged since), and its sign-off figures are kept in
+The `route-7` figures come from the files of commit f7e79e0, and its sign-off figures are kept in
 `runs/signoff.csv`. Coverage and mutants are measured in CI; CI last passed
 on commit 929c7a4 (release 1.0) in 1,437 s, and a local run of `.ci/run` with
 an empty home passed on f7e79e0 in 1,411 s on six threads, beside `route-7`'s
@@ -118,20 +127,26 @@ scan shift through all 40 chains.
 
 ## Known weaknesses
 
-- The `pix_clk` port registers behind the timing generator's clock gate
-  drift late during routing (31.7 ps from the mean in `route-7`), and the
-  AXI port registers early (32.0 ps). The trim step after the tree only
-  delays early registers, and an attempt to lift late ones up the tree did
-  not settle (run record Closure of the sign-off misses).
+- Up to release 1.0 the port-register step after the tree left out the
+  registers that drive output ports (it read their paths from the wrong end),
+  and both worst port registers of `route-7` drive outputs: `axi_arid[3]`
+  32.0 ps early and `vid_data[0]` 31.7 ps late. The step now counts them,
+  moves late registers to an earlier leaf net of their own gate, and runs
+  again after global routing; in `route-8` two late registers had no earlier
+  net within 30 µm, and 31.3 ps remained on global-route estimates, which
+  read the offsets 1.1 to 1.4 times as far as extraction did on `route-7`.
 - Setup at SS keeps 0.8 ps and shift hold at FF 3.3 ps in `route-7`. The
   flow repairs setup to a 50 ps margin; global routing read +39.9 ps after
   the hold passes, and detailed routing brought the AXI read port's entry
   registers down to +0.8 ps.
 - Repair after global routing holds the scan controls by case analysis, so
-  it leaves the `scan_en` and `scan_mode` nets to the earlier repair on
-  placement estimates, which has no slew margin: 16 of `route-7`'s 35 slew
-  misses lie on them. The other 19 lie on one functional net of 73 loads and
-  were not traced.
+  in `route-7` it left the `scan_en` and `scan_mode` nets alone: 16 of the 35
+  slew misses lay on them (343.8 ps already at global route). The other 19
+  lay on one functional net of 73 loads that read 251.8 ps at global route
+  and 338.0 ps extracted. The route gate now repairs slew with the scan
+  controls free at a 30% margin (on `route-7`, no pin estimated under 224 ps
+  read over 300.8 ps extracted); a net whose extracted slew exceeds its
+  estimate by more than 1.43 times would still miss.
 - The flow repairs functional setup with the scan controls held low, as
   sign-off's `func` mode times it, and hold with them free and then in the
   `scan_shift` mode. The shift constraints also time the functional D inputs
