@@ -270,11 +270,11 @@ of 16 µm, and that the three M9 straps under each bump are tied to it:
 
 The chip grid, package and bumps must deliver the supply to these points
 within the chip budget less the block's part. A chip that feeds the block
-elsewhere must analyse the drop again. At the workload's 117.7 mW the block's
+elsewhere must analyse the drop again. At the workload's 117.8 mW the block's
 drop is 10.7 mV (1.53%) on VDD, worst at the FIFO macro on the east edge, and
-9.39 mV (1.34%) on VSS, worst at a clock buffer of the line buffer (sign-off
-of run route-7). The block therefore takes 1.53% of the chip's budget on VDD
-and 1.34% on VSS.
+9.54 mV (1.36%) on VSS, worst at a clock buffer of the line buffer (sign-off
+of run route-8). The block therefore takes 1.53% of the chip's budget on VDD
+and 1.36% on VSS.
 
 Hand-off views
 --------------
@@ -371,14 +371,14 @@ scan-shift``, which shifts a pattern through every chain of the final netlist.
 Status
 ------
 
-The block is not signed off. The views come from run route-7, release 1.0,
-which a clean clone built with ``make signoff``. Its sign-off meets setup and
-hold in both modes at every corner (+0.8 ps of setup at SS, +3.3 ps of shift
-hold at FF) and leaves 35 slew misses open, 16 of them on the scan-control
-nets and 19 on one functional net. Every other check passes, among them the
-IR drop, DRC, LVS and the equivalence with the RTL. The port registers lie up
-to 32.0 ps (``core_clk``, AXI) and 31.7 ps (``pix_clk``, video) from their
-clock's mean, inside sign-off's bars but 2 ps outside the 30 ps that the port
-budgets above assume, so the chip should allow 2 ps more on those budgets
-until that is closed. The setup margin at SS is 0.8 ps, so a chip-level
-re-timing of the block with other parasitics may show small misses.
+The views of the current flow come from run route-8, which a clean clone
+built with ``make signoff`` (the README's Status names its commits and the
+verdict). Its sign-off meets setup and hold in both modes at every corner
+(+22.2 ps of setup at SS, +2.0 ps of hold at FF in both modes), finds no pin
+over the slew limit, and passes the IR drop, DRC, LVS and the equivalence
+with the RTL. The port registers lie within 29.7 ps (``core_clk``, AXI) and
+28.2 ps (``pix_clk``, video) of their clock's mean at SS, inside the 30 ps
+that the port budgets above assume, with under 2 ps to spare on ``core_clk``.
+The hold margin at FF is 2.0 ps, so a chip-level re-timing of the block with
+other parasitics may show small hold misses; the chip should allow for them. Release 1.0
+(run route-7) left 35 slew misses and the port registers 2 ps beyond 30 ps.

@@ -646,3 +646,103 @@ At global route, after the route gate (figures of the gate's own report):
 - functional setup WNS +43.9 ps at SS (route-7: +39.9) and +157.3 ps at FF,
   TNS 0; hold WNS +19.5 ps at SS and +10.5 ps at FF (route-7: +17.2 and +9.8);
   no overflow on any layer.
+
+Detailed routing took 1 h 36 min on 14 threads (30.5 GB at its peak) through
+eight passes: 22,178, 3,488, 2,184, 105, 5, 1, 1 and 0 violations. The
+clock-tree stage took 17 minutes, global routing with the route gate 39, the
+final stage, GDS and views about 15, and the whole sign-off 24 minutes.
+
+The whole sign-off of route-8 (``make signoff`` in the release clone at
+commit 1a6104f, out folder ``multihull_dpc``) gave SIGNOFF FAIL with 26
+checks passing and two failing, both on the project's records rather than on
+the design: ``electrical`` found nothing under its pending row (no pin over
+320 ps in any mode or corner; worst 293.3 ps at SS, ``place6278/A``), and
+``record`` found setup slack 21.4 ps away from route-7's recorded +0.8 ps,
+beyond 2% of the period. Everything else passes, ``slack`` among them (36
+items): functional setup +22.2 ps at SS, +132.4 ps at TT and +167.4 ps at FF;
+hold +21.1, +13.7 and +2.0 ps; shift setup +270.0 ps and shift hold +2.0 ps
+at FF. The port registers lie within 29.7 ps of the ``core_clk`` mean and
+28.2 ps of the ``pix_clk`` mean at SS (23.5 and 26.2 ps at TT, 20.6 and
+25.1 ps at FF), so the specification's 30 ps holds at every corner. IR drop is
+1.53% on VDD (10.7 mV at the pixel FIFO) and 1.36% on VSS (9.54 mV), clock
+slew at TT 28.0 ps, 0 DRC violations; ``rtl`` proved 9,748 of 9,757
+registers' next states and found no difference in 64 random runs. The own
+checks pass: no removed cell at any stage, the floorplan and scan targets,
+the Vt count (11.6% SLVT of 54,371 instances), the four-state reset and the
+scan shift through all 40 chains.
+
+The five worst paths of each mode and corner in route-8's sign-off:
+
+.. code-block:: text
+
+   func SS setup    22.2  g_plane[1].u_fetch.g_staging[0].bank[0] -> g_plane[1].u_fetch.g_bank[0] (SRAM)
+                    22.6  g_plane[1].u_fetch.g_staging[0].bank[0] -> g_plane[1].u_fetch.g_bank[0] (SRAM)
+                    24.8  u_axi_read.entry_valid[0] -> g_plane[2].u_fetch.g_staging[1].data[150]
+                    26.1  g_plane[1].u_fetch.g_staging[0].bank[0] -> g_plane[1].u_fetch.g_bank[0] (SRAM)
+                    28.5  g_plane[2].u_fetch.oldest -> g_plane[2].u_fetch.g_bank[2] (SRAM)
+   func SS hold     21.1  u_ring.cmd_data[127] -> u_axi_read.capture_data[146]
+                    21.5  u_ring.cmd_data[125] -> u_axi_read.capture_data[218]
+                    22.7  u_ring.cmd_data[167] -> u_axi_read.capture_data[190]
+                    23.1  u_ring.cmd_data[122] -> u_axi_read.capture_data[155]
+                    24.8  g_plane[1].u_fetch.rise0[8] -> g_plane[0].u_fetch.next_inside1
+   func TT setup   132.4  axi_arready -> u_axi_read.arvalid_q                      (port budget)
+                   143.6  axi_rdata[56] -> u_axi_read.capture_data[56]
+                   144.1  axi_rdata[8] -> u_axi_read.capture_data[8]
+                   144.2  axi_rdata[250] -> u_axi_read.capture_data[250]
+                   144.7  axi_rdata[53] -> u_axi_read.capture_data[53]
+   func TT hold     13.7  g_plane[0].u_fetch.g_staging[0].data[134] -> u_axi_read.entry0_data[5]
+                    14.2  u_ring.cmd_data[167] -> u_axi_read.capture_data[190]
+                    14.5  u_ring.cmd_data[127] -> u_axi_read.capture_data[146]
+                    16.3  g_plane[1].u_fetch.rise0[8] -> g_plane[0].u_fetch.next_inside1
+                    17.2  u_ring.cmd_data[122] -> u_axi_read.capture_data[155]
+   func FF setup   167.4  axi_arready -> u_axi_read.arvalid_q                      (port budget)
+                   186.2  axi_rdata[56] -> u_axi_read.capture_data[56]
+                   186.4  axi_rdata[250] -> u_axi_read.capture_data[250]
+                   187.0  axi_rdata[54] -> u_axi_read.capture_data[54]
+                   187.5  axi_rdata[8] -> u_axi_read.capture_data[8]
+   func FF hold      2.0  g_plane[0].u_fetch.g_staging[0].data[134] -> u_axi_read.entry0_data[5]
+                     5.0  g_plane[2].u_fetch.row_bursts[2] -> g_plane[2].u_fetch.bursts_left[2]
+                     7.0  g_plane[2].u_fetch.previous_high[5] -> u_config.active_plane[206]
+                     7.9  g_plane[0].u_fetch.pixels[4] -> u_config.active_plane[51]
+                     8.7  g_blend[2].u_blend.valid[5] -> g_plane[2].u_fetch.pair_index[2]
+   shift SS setup  270.0  u_timing_gen.start_req_frame -> u_config.psr_count[5]    (1.0 ns static bound)
+                   279.4  cfg_ring_base[12] -> u_ring.req_addr[37]
+                   282.7  cfg_ring_base[12] -> u_ring.req_addr[36]
+                   289.3  cfg_ring_base[12] -> u_ring.req_addr[34]
+                   290.7  cfg_ring_base[12] -> u_ring.req_addr[35]
+   shift SS hold     4.9  scan_in[21] -> u_config.timing_req[9]                    (scan input)
+                     7.8  scan_in[12] -> g_plane[0].u_fetch.fall1[11]
+                    19.2  scan_in[9] -> u_config.rect_top[144]
+                    19.7  scan_in[22] -> u_config.g_shadow[2].shadow[51]
+                    21.1  u_ring.cmd_data[127] -> u_axi_read.capture_data[146]
+   shift TT setup  369.8  u_timing_gen.vblank_toggle -> u_config.u_vblank_sync.stage1 (0.5 ns crossing bound)
+                   475.0  cfg_ring_base[12] -> u_ring.req_addr[37]
+                   477.0  cfg_ring_base[12] -> u_ring.req_addr[36]
+                   488.7  cfg_ring_base[12] -> u_ring.req_addr[34]
+                   492.3  cfg_ring_base[12] -> u_ring.req_addr[35]
+   shift TT hold     8.2  scan_in[21] -> u_config.timing_req[9]
+                    11.5  scan_in[12] -> g_plane[0].u_fetch.fall1[11]
+                    13.6  scan_in[20] -> u_config.timing_req[120]
+                    13.7  g_plane[0].u_fetch.g_staging[0].data[134] -> u_axi_read.entry0_data[5]
+                    14.2  u_ring.cmd_data[167] -> u_axi_read.capture_data[190]
+   shift FF setup  404.1  u_timing_gen.vblank_toggle -> u_config.u_vblank_sync.stage1
+                   587.1  cfg_ring_base[12] -> u_ring.req_addr[36]
+                   589.2  cfg_ring_base[12] -> u_ring.req_addr[37]
+                   602.8  cfg_ring_base[12] -> u_ring.req_addr[34]
+                   609.0  cfg_ring_base[12] -> u_ring.req_addr[35]
+   shift FF hold     2.0  g_plane[0].u_fetch.g_staging[0].data[134] -> u_axi_read.entry0_data[5]
+                     5.0  g_plane[2].u_fetch.row_bursts[2] -> g_plane[2].u_fetch.bursts_left[2]
+                     6.0  scan_in[20] -> u_config.timing_req[120]
+                     7.0  g_plane[2].u_fetch.previous_high[5] -> u_config.active_plane[206]
+                     7.3  scan_in[19] -> u_config.timing_req[118]
+
+Setup at SS gained 21.4 ps over route-7 and is now bound by the plane
+buffers' write inputs and the AXI entry registers. Hold at FF keeps 2.0 ps
+(route-7: 3.3 ps), on a path from a fetcher's staging register into the AXI
+read port's entry register, which both modes share; it is listed as a
+weakness.
+
+The electrical and both port-register rows were removed from
+``signoff/pending`` (commit ebc09bf), and the figures were recorded with
+``signoff run --only size,placement,slack,electrical,clocks,exceptions,constrained,routing,power --record``
+on route-8's build (out folder ``route8_record``).

@@ -382,13 +382,13 @@ are in ps. A dash marks a figure the run did not produce.
      - Closure of the sign-off misses
    * - route-8
      - 3
-     - detailed route (running when recorded)
-     - +43.9 (global route)
+     - sign-off
+     - +22.2 (+43.9 at global route)
      - 0.0
      - -
-     - +19.5 (SS), +10.5 (FF), global route
+     - +2.0 (func FF and scan_shift FF)
      - 0
-     - -
-     - 47,766 / -
-     - 51.7% / -
+     - 0
+     - 47,766 / 54,371
+     - 51.7% / 55.7%
      - Closure of the sign-off misses

@@ -13,76 +13,70 @@ clock and 16 SRAM macros (`PLANES` = 3).
 
 ![Routed layout](runs/routed.png)
 
-The picture is the routed layout of run `route-7`, the release run (the
-plane buffers under the AXI strip in the north, the partial-frame buffer in
-the south-east, the pixel FIFO on the east edge).
+The picture is the routed layout of run `route-8` (the plane buffers under
+the AXI strip in the north, the partial-frame buffer in the south-east, the
+pixel FIFO on the east edge).
 
 ## Status
 
-The block is **not signed off**. The RTL is frozen (commit 7f2292a). Release
-1.0 (tag `v1.0`) is run `route-7`: a clean clone of the repository built the design from
-synthesis to GDS and the hand-off views with `make signoff` (flow of commit
-f7e79e0; the route stage was started again in the same clone after
-`route-7a`, and the stamps showed every earlier stage unchanged). Its whole
-sign-off, on commit 0122710 with the record renewed from the run, gives
-SIGNOFF OPEN (27 checks pass), and one check stays open in
-`signoff/pending`:
+The RTL is frozen (commit 7f2292a). Run `route-8` built the design from a
+clean clone of the repository with `make signoff`: synthesis to placement at
+commit eb718aa on eight threads, the clock tree at 64e80ee and the route
+stage at 1a6104f on 14 threads (each restart after a stop in the route gate;
+the stamps showed every earlier stage unchanged). Its whole sign-off on
+commit 1a6104f gave 26 passing checks and failed only on the project's
+records: `electrical` found nothing under its pending row, and `record`
+found the setup slack moved by more than 20 ps from `route-7`'s. Those rows
+and the record were renewed (commits ebc09bf and later); the verdict of the
+sign-off run again on the renewed files is in the run record Closure of the
+sign-off misses, section Route-8, and below under Release.
 
-- `electrical`: 35 pins over the 320 ps slew limit at SS, worst 391.8 ps: 16
-  on the scan-control nets, which the flow's repair after global routing
-  leaves alone because it holds the scan controls by case analysis, and 19
-  on one functional net of 73 loads, not yet traced.
+On `route-8`, setup and hold are met in both modes at all three corners
+(+22.2 ps of setup at SS, +2.0 ps of hold at FF), no pin exceeds the 320 ps
+slew limit (worst 293.3 ps), and the port registers lie within 29.7 ps
+(`core_clk`) and 28.2 ps (`pix_clk`) of their clock's mean at SS, against the
+specification's 30 ps. The own checks (removed cells, floorplan and scan
+targets, Vt count, four-state reset, scan shift through all 40 chains) pass.
+The one row left in `signoff/pending` is `size_limit`, a note on the locked
+cell limit, which the size check passes.
 
-Setup and hold are met in both modes at all three corners, with +0.8 ps of
-setup at SS and +3.3 ps of shift hold at FF. Every other sign-off check
-passes on `route-7` or has nothing to judge (`lock` only where the lock
-folder is present, as in CI). Two own rows are open: the port registers lie up to
-32.0 ps (`core_clk`) and 31.7 ps (`pix_clk`) from their clock's mean against
-the specification's 30 ps (sign-off's bars, 50 and 142.9 ps, pass). The own
-checks (removed cells, floorplan and scan targets, Vt count, four-state
-reset, scan shift through all 40 chains) pass on `route-7`.
-
-Since release 1.0 the flow has changed for the open items (commits eb718aa
-to 1a6104f; run record Closure of the sign-off misses, sections diag-7 and
-route-8): the port-register step had left out the registers that drive
-output ports, which hold both worst port registers of `route-7`, and now
-counts them, moves late registers to an earlier leaf net of their clock gate
-and runs again after global routing; and the route gate repairs slew with the
-scan controls free at a 30% margin. Run `route-8` builds the design with this
-flow from a clean clone; its sign-off has not run yet, so the figures below
-are `route-7`'s.
+Release 1.0 (tag `v1.0`, commit 929c7a4) is run `route-7`, which left
+`electrical` open (35 slew misses) and the port registers 2 ps beyond 30 ps;
+its records stay in the run record.
 
 The design is one flat level, so the sign-off timing is the flat timing.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Throughput once primed | 2 pixels a core cycle | 2.000 | testbench `+test=workload` |
-| Setup, func, SS (5% OCV, 3% uncertainty) | met | +0.8 ps; +132.0 ps at TT, +166.1 ps at FF | `route-7` sign-off |
-| Hold, func, SS to FF | met | +23.9 ps at SS, +16.8 ps at TT, +6.2 ps at FF | `route-7` sign-off |
-| Setup and hold, scan_shift, SS to FF | met | setup +289.0 ps; hold +3.3 ps at FF | `route-7` sign-off |
-| Port registers against their clock's mean | within 30 ps | core_clk 32.0 ps, pix_clk 31.7 ps at SS (open) | `route-7` sign-off |
-| Slew at every pin | at most 320 ps | 35 pins over at SS, worst 391.8 ps (open) | `route-7` sign-off |
-| SRAM clock pins ahead of the register mean (review R7) | 40 to 60 ps at SS | 38.6 to 54.5 ps at the tree (one macro 1.4 ps short) | `route-7` clock tree |
-| Synthesised cells | about 50,000 | 47,766 (54,132 placed) | `route-7` |
-| Removed cells of the cell list | none in any netlist | none, synthesis to the final database | `make check-cells` on `route-7` |
-| Die and core | rectangle of 1.6:1 | die 263.52 x 166.32 um, core 259.2 x 162.0 um | `route-7` |
-| Utilisation | 52% at the start | 51.7% synthesised, 54.0% placed, 55.6% routed | `route-7` |
-| Scan chains | 40, at most 300 flops, balanced | 37 of 239 or 240 (core_clk), 3 of 197 or 198 (pix_clk), all shifted clean | `make scan-shift` on `route-7` |
-| SLVT share | at most 35% of instances | 11.6% routed | `make vt-mix` on `route-7` |
-| Static IR drop per rail | at most 2% | 1.53% VDD (10.7 mV at the FIFO macro), 1.34% VSS (9.39 mV) | `route-7` sign-off |
-| DRC, LVS | clean | `drc` passes (258 rules of the deck); `lvs` traced the metal and vias to the cells' pins clean (the kit has no LVS deck) | `route-7` sign-off |
-| Clock pins, slew at TT | at most 60 ps | 27.9 ps worst | `route-7` sign-off |
-| Equivalence with the RTL | proved | every output, register, clock, reset and macro input against the synthesised netlist; against the RTL all but 7 of 9,757 registers proved, those 7 on 64 random runs | `route-7` sign-off |
-| Power at the workload | none set | 117.7 mW, 105.2 mW of it in the macros (estimate) | `route-7` sign-off |
+| Setup, func, SS (5% OCV, 3% uncertainty) | met | +22.2 ps; +132.4 ps at TT, +167.4 ps at FF | `route-8` sign-off |
+| Hold, func, SS to FF | met | +21.1 ps at SS, +13.7 ps at TT, +2.0 ps at FF | `route-8` sign-off |
+| Setup and hold, scan_shift, SS to FF | met | setup +270.0 ps; hold +2.0 ps at FF | `route-8` sign-off |
+| Port registers against their clock's mean | within 30 ps | core_clk 29.7 ps, pix_clk 28.2 ps at SS (23.5 and 26.2 at TT, 20.6 and 25.1 at FF) | `route-8` sign-off |
+| Slew at every pin | at most 320 ps | none over; worst 293.3 ps at SS | `route-8` sign-off |
+| SRAM clock pins ahead of the register mean (review R7) | 40 to 60 ps at SS | 38.6 to 54.5 ps at the tree (one macro 1.4 ps short) | `route-8` clock tree |
+| Synthesised cells | about 50,000 | 47,766 (54,371 in the final database) | `route-8` |
+| Removed cells of the cell list | none in any netlist | none, synthesis to the final database | `make check-cells` on `route-8` |
+| Die and core | rectangle of 1.6:1 | die 263.52 x 166.32 um, core 259.2 x 162.0 um | `route-8` |
+| Utilisation | 52% at the start | 51.7% synthesised, 54.0% placed, 55.7% routed | `route-8` |
+| Scan chains | 40, at most 300 flops, balanced | 37 of 239 or 240 (core_clk), 3 of 197 or 198 (pix_clk), all shifted clean | `make scan-shift` on `route-8` |
+| SLVT share | at most 35% of instances | 11.6% routed | `make vt-mix` on `route-8` |
+| Static IR drop per rail | at most 2% | 1.53% VDD (10.7 mV at the FIFO macro), 1.36% VSS (9.54 mV) | `route-8` sign-off |
+| DRC, LVS | clean | `drc` passes (258 rules of the deck); `lvs` traced the metal and vias to the cells' pins clean (the kit has no LVS deck) | `route-8` sign-off |
+| Clock pins, slew at TT | at most 60 ps | 28.0 ps worst | `route-8` sign-off |
+| Equivalence with the RTL | proved | every output, register, clock, reset and macro input against the synthesised netlist; against the RTL all but 9 of 9,757 registers proved, those 9 on 64 random runs | `route-8` sign-off |
+| Power at the workload | none set | 117.8 mW, 105.2 mW of it in the macros (estimate) | `route-8` sign-off |
 
-The `route-7` figures come from the files of commit f7e79e0, and its sign-off figures are kept in
+The `route-8` figures come from the files of commit 1a6104f (flow and
+constraints unchanged since), and its sign-off figures are kept in
 `runs/signoff.csv`. Coverage and mutants are measured in CI; CI last passed
 on commit 929c7a4 (release 1.0) in 1,437 s, and a local run of `.ci/run` with
-an empty home passed on f7e79e0 in 1,411 s on six threads, beside `route-7`'s
-detailed routing. The release run took about four hours on eight threads to the
-views (34 minutes to the end of the clock-tree stage, 30 for global routing,
-2 h 36 min for detailed routing, 11 for the final stage, GDS and views), then
-about half an hour of sign-off.
+an empty home passed on f7e79e0 in 1,411 s on six threads. `route-7`, the
+release-1.0 run, took about four hours on eight threads to the views (34
+minutes to the end of the clock-tree stage, 30 for global routing, 2 h 36 min
+for detailed routing, 11 for the final stage, GDS and views), then about half
+an hour of sign-off. In `route-8` the tree took 17 minutes, global routing 39
+and detailed routing 1 h 36 min on 14 threads, and the sign-off 24 minutes.
 
 ## Tools
 
@@ -127,26 +121,24 @@ scan shift through all 40 chains.
 
 ## Known weaknesses
 
-- Up to release 1.0 the port-register step after the tree left out the
-  registers that drive output ports (it read their paths from the wrong end),
-  and both worst port registers of `route-7` drive outputs: `axi_arid[3]`
-  32.0 ps early and `vid_data[0]` 31.7 ps late. The step now counts them,
-  moves late registers to an earlier leaf net of their own gate, and runs
-  again after global routing; in `route-8` two late registers had no earlier
-  net within 30 µm, and 31.3 ps remained on global-route estimates, which
-  read the offsets 1.1 to 1.4 times as far as extraction did on `route-7`.
-- Setup at SS keeps 0.8 ps and shift hold at FF 3.3 ps in `route-7`. The
-  flow repairs setup to a 50 ps margin; global routing read +39.9 ps after
-  the hold passes, and detailed routing brought the AXI read port's entry
-  registers down to +0.8 ps.
-- Repair after global routing holds the scan controls by case analysis, so
-  in `route-7` it left the `scan_en` and `scan_mode` nets alone: 16 of the 35
-  slew misses lay on them (343.8 ps already at global route). The other 19
-  lay on one functional net of 73 loads that read 251.8 ps at global route
-  and 338.0 ps extracted. The route gate now repairs slew with the scan
-  controls free at a 30% margin (on `route-7`, no pin estimated under 224 ps
-  read over 300.8 ps extracted); a net whose extracted slew exceeds its
-  estimate by more than 1.43 times would still miss.
+- The port registers keep little margin against the specification's 30 ps:
+  29.7 ps (`core_clk`, `u_axi_read.capture_data[26]`) and 28.2 ps (`pix_clk`,
+  `vid_su_first[11]`) at SS in `route-8`. The port step after the tree and
+  after global routing only trims early registers and moves late ones onto a
+  nearby earlier leaf net of their own gate; in `route-8` two late registers
+  had no such net within 30 µm, and detailed routing still moves the clock
+  arrivals by some picoseconds after the last step. Up to release 1.0 the
+  step left out the registers that drive output ports (it read their paths
+  from the wrong end), which held both worst port registers of `route-7`.
+- Hold at FF keeps 2.0 ps in `route-8`, in both modes, on the path from
+  plane 0's staging register `data[134]` into the AXI read port's entry
+  register `entry0_data[5]`; setup at SS keeps 22.2 ps. Global routing read
+  +43.9 ps of setup, and detailed routing took 21.7 ps of it.
+- The route gate repairs slew with the scan controls free at a 30% margin,
+  chosen on `route-7`, where no pin estimated under 224 ps read over
+  300.8 ps extracted and one functional net read 1.34 times its estimate. A
+  net whose extracted slew exceeds its estimate by more than 1.43 times would
+  still miss; `route-8`'s worst pin reads 293.3 ps.
 - The flow repairs functional setup with the scan controls held low, as
   sign-off's `func` mode times it, and hold with them free and then in the
   `scan_shift` mode. The shift constraints also time the functional D inputs
@@ -169,8 +161,9 @@ scan shift through all 40 chains.
   measured. Electromigration is not judged, because the kit gives no current
   limits. The grid's review finished after run route-6 had started, and it
   changed the derivation, not the grid.
-- In the `rtl` check, seven bits of the blend stages' `stage2_src_carry`
-  rest on 64 random runs of 20,000 cycles rather than a proof (`route-7`).
+- In the `rtl` check, nine bits of the blend stages' `stage2_src_carry`
+  (bit 17) rest on 64 random runs of 20,000 cycles rather than a proof
+  (`route-8`; seven in `route-7`).
 - Synthesis removes 193 register bits of the RTL as constant (the edge bits
   of the blend multipliers' carry-save stages, `axi_arid[2]`) and 93 that
   nothing reads (87 bits of the ring's packet register, plane 0's alpha). The
