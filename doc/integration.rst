@@ -371,9 +371,9 @@ scan-shift``, which shifts a pattern through every chain of the final netlist.
 Status
 ------
 
-The views of the current flow come from run route-8, which a clean clone
-built with ``make signoff`` (the README's Status names its commits and the
-verdict). Its sign-off meets setup and hold in both modes at every corner
+The block is signed off. The views come from run route-8, release 1.1,
+which a clean clone built with ``make signoff``, and whose sign-off gives
+SIGNOFF PASS (the README's Status names its commits). Its sign-off meets setup and hold in both modes at every corner
 (+22.2 ps of setup at SS, +2.0 ps of hold at FF in both modes), finds no pin
 over the slew limit, and passes the IR drop, DRC, LVS and the equivalence
 with the RTL. The port registers lie within 29.7 ps (``core_clk``, AXI) and

@@ -746,3 +746,26 @@ The electrical and both port-register rows were removed from
 ``signoff/pending`` (commit ebc09bf), and the figures were recorded with
 ``signoff run --only size,placement,slack,electrical,clocks,exceptions,constrained,routing,power --record``
 on route-8's build (out folder ``route8_record``).
+
+``make signoff`` in the same clone on commit 86da1a1 (the pending rows
+removed and the record renewed; the flow's stamps unchanged, so it ran the
+whole sign-off and the own checks on route-8's database, 22 minutes of
+sign-off on 14 threads) gave SIGNOFF PASS. The last lines of its report:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 1322 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        3 of 3 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS multihull_dpc: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+and of the own checks: ``check_cells: 0 removed cells`` from the synthesised
+netlist (47,766 cells) to the final database (161,667 instances with
+fillers), ``check_floorplan: passed``, ``vt mix of 6_final.odb: 15253 LVT,
+32830 RVT, 6288 SLVT of 54371 instances, SLVT 11.6%``, ``RESET XCHECK PASS``
+and ``scan_shift_tb: 40 chains shifted with 256 bits each beyond their
+length, 0 mismatched``. This is release 1.1. The build was not repeated from
+an empty folder at 86da1a1 or on one thread count throughout.
+

@@ -262,7 +262,7 @@ are in ps. A dash marks a figure the run did not produce.
      - Closure of the sign-off misses
    * - route-6
      - 3
-     - sign-off
+     - sign-off (release 1.1, SIGNOFF PASS)
      - -43.9
      - -848.9
      - -
@@ -382,7 +382,7 @@ are in ps. A dash marks a figure the run did not produce.
      - Closure of the sign-off misses
    * - route-8
      - 3
-     - sign-off
+     - sign-off (release 1.1, SIGNOFF PASS)
      - +22.2 (+43.9 at global route)
      - 0.0
      - -

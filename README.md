@@ -19,26 +19,35 @@ pixel FIFO on the east edge).
 
 ## Status
 
-The RTL is frozen (commit 7f2292a). Run `route-8` built the design from a
-clean clone of the repository with `make signoff`: synthesis to placement at
-commit eb718aa on eight threads, the clock tree at 64e80ee and the route
-stage at 1a6104f on 14 threads (each restart after a stop in the route gate;
-the stamps showed every earlier stage unchanged). Its whole sign-off on
-commit 1a6104f gave 26 passing checks and failed only on the project's
-records: `electrical` found nothing under its pending row, and `record`
-found the setup slack moved by more than 20 ps from `route-7`'s. Those rows
-and the record were renewed (commits ebc09bf and later); the verdict of the
-sign-off run again on the renewed files is in the run record Closure of the
-sign-off misses, section Route-8, and below under Release.
+The block is **signed off**: release 1.1 (tag `v1.1`, commit 86da1a1) is run
+`route-8`, and `make signoff` on that commit gives **SIGNOFF PASS** (28
+checks pass; `lock`, `frozen`, `antenna`, `rebuilt`, `levels` and `faults`
+have nothing to judge, `lock` because the lock folder is present only in
+CI), and the own checks pass. The RTL is frozen (commit 7f2292a).
+
+A clean clone of the repository built `route-8` with `make signoff`:
+synthesis to placement at commit eb718aa on eight threads, the clock tree at
+64e80ee and the route stage at 1a6104f on 14 threads (each restart after a
+stop in the route gate; the stamps showed every earlier stage unchanged).
+Its first whole sign-off, on 1a6104f, passed every design check and failed
+only on the project's records: `electrical` found nothing under its pending
+row, and `record` found the setup slack moved by more than 20 ps from
+`route-7`'s. Those rows were removed and the record renewed from the run
+(commits ebc09bf and 86da1a1), and `make signoff` in the same clone on
+86da1a1 then ran the sign-off and the own checks again on the same database
+and gave SIGNOFF PASS. Between stages the flow files did not change after
+1a6104f, so a clean build of 86da1a1 runs the same flow; a fresh build from
+an empty folder of that commit, on one thread count throughout, has not been
+run.
 
 On `route-8`, setup and hold are met in both modes at all three corners
 (+22.2 ps of setup at SS, +2.0 ps of hold at FF), no pin exceeds the 320 ps
 slew limit (worst 293.3 ps), and the port registers lie within 29.7 ps
 (`core_clk`) and 28.2 ps (`pix_clk`) of their clock's mean at SS, against the
 specification's 30 ps. The own checks (removed cells, floorplan and scan
-targets, Vt count, four-state reset, scan shift through all 40 chains) pass.
-The one row left in `signoff/pending` is `size_limit`, a note on the locked
-cell limit, which the size check passes.
+targets, Vt count, four-state reset, scan shift through all 40 chains)
+pass. The one row left in `signoff/pending` is `size_limit`, a note on the
+locked cell limit, which the size check passes.
 
 Release 1.0 (tag `v1.0`, commit 929c7a4) is run `route-7`, which left
 `electrical` open (35 slew misses) and the port registers 2 ps beyond 30 ps;
