@@ -262,7 +262,7 @@ are in ps. A dash marks a figure the run did not produce.
      - Closure of the sign-off misses
    * - route-6
      - 3
-     - sign-off (release 1.1, SIGNOFF PASS)
+     - sign-off
      - -43.9
      - -848.9
      - -
