@@ -284,7 +284,9 @@ folder, ``build/multihull_dpc/views``. ``make signoff`` builds them before it
 runs the sign-off. Each Liberty view is written in an OpenROAD session that
 loads only its own corner and its own SPEF, because with both corners loaded
 the fast view takes the slow clock-to-output and hides hold misses at the
-chip level. The views are written from the functional constraints without
+chip level. In route-8's views the 155 rising clock-to-output arcs (at the
+smallest load of their tables) read 378.5 to 586.2 ps in
+the slow view and 245.0 to 338.1 ps in the fast one. The views are written from the functional constraints without
 their driving cell, which the timing model would otherwise count into every
 arc.
 

@@ -79,7 +79,7 @@ The design is one flat level, so the sign-off timing is the flat timing.
 The `route-8` figures come from the files of commit 1a6104f (flow and
 constraints unchanged since), and its sign-off figures are kept in
 `runs/signoff.csv`. Coverage and mutants are measured in CI; CI last passed
-on commit 929c7a4 (release 1.0) in 1,437 s, and a local run of `.ci/run` with
+on commit 7207ae4 (the release-1.1 documents) in 1,287 s, and a local run of `.ci/run` with
 an empty home passed on f7e79e0 in 1,411 s on six threads. `route-7`, the
 release-1.0 run, took about four hours on eight threads to the views (34
 minutes to the end of the clock-tree stage, 30 for global routing, 2 h 36 min
