@@ -123,12 +123,13 @@ final: $(RESULTS)/6_final.odb
 # timing ECO on the routed database, then the final stage again in a variant of its own; the hand-off
 # views and the sign-off take the main flow's database unless make eco-signoff shows the ECO's no worse
 $(STAMPS)/eco.sum: FORCE | $(RESULTS)/6_final.odb
-	$(call stamp,$(RESULTS)/6_final.odb $(RESULTS)/6_final.spef flow/eco.tcl,true)
+	$(call stamp,$(RESULTS)/6_final.odb $(RESULTS)/6_final.spef flow/eco.tcl flow/eco_route.tcl flow/detail_route.tcl,true)
 
 $(ECO_RESULTS)/6_final.odb: $(STAMPS)/eco.sum
 	mkdir -p $(ECO_RESULTS)
 	cp $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc $(RESULTS)/6_final.spef $(ECO_RESULTS)/
 	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_5_eco_route
 	$(ORFS) FLOW_VARIANT=eco do-finish
 	$(ORFS) FLOW_VARIANT=eco do-gds
 	tclsh scripts/check_cells.tcl $@

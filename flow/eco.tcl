@@ -257,11 +257,7 @@ utl::report "ECO: [dict size $touched] nets to route again"
 
 # a little overflow where new cells crowd is left to the detailed router
 global_route -end_incremental -allow_congestion
-detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/maze.log -droute_end_iter 64 -verbose 1
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
 
-source [file join [file dirname [info script]] detail_route.tcl]
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
-write_sdc -no_timestamp $::env(RESULTS_DIR)/5_route.sdc
+# the edited database, routed by flow/eco_route.tcl in a session of its own
+orfs_write_db $::env(RESULTS_DIR)/5_4_eco_edit.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/5_4_eco_edit.sdc
