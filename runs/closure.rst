@@ -767,5 +767,46 @@ fillers), ``check_floorplan: passed``, ``vt mix of 6_final.odb: 15253 LVT,
 32830 RVT, 6288 SLVT of 54371 instances, SLVT 11.6%``, ``RESET XCHECK PASS``
 and ``scan_shift_tb: 40 chains shifted with 256 bits each beyond their
 length, 0 mismatched``. This is release 1.1. The build was not repeated from
-an empty folder at 86da1a1 or on one thread count throughout.
+an empty folder at 86da1a1 or on one thread count throughout; route-9 below
+did that at the next commit.
+
+Route-9, the release built from an empty folder
+-----------------------------------------------
+
+Route-9 is a fresh clone of commit 7207ae4, which differs from release 1.1
+(86da1a1) only in the README, the integration notes and the run records,
+built from an empty build folder with the one command
+``make signoff NUM_CORES=14`` (3 h 20 min wall clock; synthesis 3 min,
+global placement 8, the clock-tree stage 18, global routing with the route
+gate 35, detailed routing 1 h 26 min, the final stage 7). An ECO run of the
+next section shared the machine during part of its detailed routing and of
+its sign-off.
+
+It reproduced route-8 exactly. The synthesised netlist, the placed and
+clock-tree databases, the final DEF and the final netlist have the same
+SHA-256 sums as route-8's (the routed database and the GDS differ only in
+what they store besides the layout: the DEF written from them is the same).
+The route gate read the same figures (+43.9 ps setup at SS, hold +19.5 and
++10.5 ps; 233 slew buffers on 136 nets; the port step at 31.3 ps with two
+late registers unmoved), and detailed routing passed through the same
+violation counts (22,178, 3,488, 2,184, 105, 5, 1, 1, 0). Every figure of
+its sign-off report equals route-8's but the bench's run time.
+
+The whole sign-off gave SIGNOFF PASS; the last lines of the run:
+
+.. code-block:: text
+
+   PASS  rtl          7 of 7 items passed, 1702 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        3 of 3 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS multihull_dpc: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+and every own check passed as on route-8: no removed cell from the
+synthesised netlist to the final database, ``check_floorplan: passed`` (40
+chains of 197 to 240 flops, 9,448 scan flops), SLVT 11.6% of 54,371
+instances, ``RESET XCHECK PASS`` and ``SCAN SHIFT PASS`` (40 chains, 0
+mismatched). The ``lock`` check had nothing to compare, as in every build
+outside CI.
 

@@ -392,3 +392,15 @@ are in ps. A dash marks a figure the run did not produce.
      - 47,766 / 54,371
      - 51.7% / 55.7%
      - Closure of the sign-off misses
+   * - route-9
+     - 3
+     - sign-off from an empty folder (release 1.1 rebuilt, SIGNOFF PASS)
+     - +22.2 (+43.9 at global route)
+     - 0.0
+     - -
+     - +2.0 (func FF and scan_shift FF)
+     - 0
+     - 0
+     - 47,766 / 54,371
+     - 51.7% / 55.7%
+     - Closure of the sign-off misses

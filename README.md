@@ -35,10 +35,17 @@ row, and `record` found the setup slack moved by more than 20 ps from
 `route-7`'s. Those rows were removed and the record renewed from the run
 (commits ebc09bf and 86da1a1), and `make signoff` in the same clone on
 86da1a1 then ran the sign-off and the own checks again on the same database
-and gave SIGNOFF PASS. Between stages the flow files did not change after
-1a6104f, so a clean build of 86da1a1 runs the same flow; a fresh build from
-an empty folder of that commit, on one thread count throughout, has not been
-run.
+and gave SIGNOFF PASS.
+
+Run `route-9` then built commit 7207ae4 (86da1a1 with documents changed only)
+from a fresh clone and an empty build folder, with one command,
+`make signoff NUM_CORES=14`, in 3 h 20 min (with ECO runs sharing the
+machine for part of it). It reproduced `route-8` exactly:
+the same synthesised netlist, placement and clock-tree databases, the same
+routed DEF and final netlist, the same counts of routing violations in every
+pass of detailed routing, and a sign-off report whose figures all equal
+`route-8`'s (the bench's run time aside). It gave **SIGNOFF PASS** (28 checks pass, the same six with
+nothing to judge), and every own check passed.
 
 On `route-8`, setup and hold are met in both modes at all three corners
 (+22.2 ps of setup at SS, +2.0 ps of hold at FF), no pin exceeds the 320 ps
@@ -109,7 +116,8 @@ the floorplan and scan target check and its failing case, the Vt count, and
 
 `make signoff` builds everything from a clean checkout to GDS and the hand-off
 views (about four hours on eight threads, two and a half of them in
-detailed routing), runs the whole sign-off
+detailed routing; 3 h 20 min with the sign-off on 14 threads in `route-9`),
+runs the whole sign-off
 and then the project's own checks: the removed-cell check on every stage, the
 floorplan and scan targets, the Vt count, the four-state reset check and the
 scan shift through all 40 chains.
