@@ -375,7 +375,10 @@ Status
 
 The block is signed off. The views come from run route-8, release 1.1,
 which a clean clone built with ``make signoff``, and whose sign-off gives
-SIGNOFF PASS (the README's Status names its commits). Its sign-off meets setup and hold in both modes at every corner
+SIGNOFF PASS (the README's Status names its commits). Run route-9 built the
+same release again from an empty folder with the one command ``make signoff``
+and gave the same routed layout, the same views' netlist and SIGNOFF PASS.
+Its sign-off meets setup and hold in both modes at every corner
 (+22.2 ps of setup at SS, +2.0 ps of hold at FF in both modes), finds no pin
 over the slew limit, and passes the IR drop, DRC, LVS and the equivalence
 with the RTL. The port registers lie within 29.7 ps (``core_clk``, AXI) and
