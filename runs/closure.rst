@@ -810,3 +810,44 @@ instances, ``RESET XCHECK PASS`` and ``SCAN SHIFT PASS`` (40 chains, 0
 mismatched). The ``lock`` check had nothing to compare, as in every build
 outside CI.
 
+
+ECO on route-8
+--------------
+
+Route-8 passes sign-off without an ECO, so its own database is the one
+signed off and handed off. The ECO stage was run on it (``make eco`` in the
+release clone, eight threads) to show the stage on a routed database of this
+size.
+
+Eco-8 took route-8's database with the final stage's extracted parasitics.
+The stage's own figures before any edit equal sign-off's: setup +22.2 ps and
+hold +21.1 ps at SS, hold +2.0 ps at FF, and port registers up to 29.7 ps
+from their clock's mean (the two measures agree on this database; their
+difference on route-6, 34.4 against 47.8 ps, was not explained). Its edits: one leaf net of early port registers trimmed, no
+clock repeater, one slew buffer (two nets over the 10% margin), no setup
+repair, 18 hold buffers with the scan controls free and 110 in the shift
+mode, which took hold at FF to +10.3 ps on the extracted parasitics (new
+nets with pin loads only). Legalisation moved new cells by 9.5 µm at most,
+and 779 nets lost their wires. Detailed routing stopped at once in its first
+pass with ``[ERROR DRT-1231] Pin g_blend\[1\].u_blend.g_pixel\[0\].g_comp\[0\].stage2_src_sum\[5\]$_DFF_P_/SE
+does not have access point``. The pin's net (``net7431``, a scan-enable
+branch of 53 pins) kept its wire and had no changed cell within 3 µm. The
+router raises this error when a worker box holds a pin, found through the
+net's wires in the box, but none of that pin's access points; on a routed
+database the first pass searches and repairs with every kept wire in place,
+which a route from scratch never does in its first pass. That reading of the
+router's code is the probable cause, not a confirmed one.
+
+The stage now runs in two sessions: ``flow/eco.tcl`` makes the edits and
+writes ``5_4_eco_edit.odb``, and ``flow/eco_route.tcl`` routes it. When the
+router stops with DRT-1231, the nets of the pins it names lose their wires
+and routing starts again in the same session, at most three times.
+
+- eco-8a ran the routing session on eco-8's edited database: restart 1 took
+  the wire off ``net7431``, and the first pass then ran past the point where
+  it had stopped, to 70% (1,208 violations), where a memory guard stopped it
+  so that route-9's detailed routing kept its memory.
+- eco-8b ran the whole stage again (``make eco`` at commit 656d622), with
+  the same edits and the same restart. The first pass took 33 minutes on
+  eight threads and left 2,139 violations (27.4 GB at its peak); the second
+  pass searched the whole die again at about the same pace.

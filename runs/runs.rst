@@ -392,6 +392,42 @@ are in ps. A dash marks a figure the run did not produce.
      - 47,766 / 54,371
      - 51.7% / 55.7%
      - Closure of the sign-off misses
+   * - eco-8
+     - 3
+     - ECO on route-8, detailed route stopped (DRT-1231)
+     - +22.2 (extracted, before rerouting)
+     - 0.0
+     - -
+     - +10.3 (FF, extracted, before rerouting)
+     - -
+     - -
+     - 47,766 / -
+     - -
+     - Closure of the sign-off misses
+   * - eco-8a
+     - 3
+     - ECO routing of eco-8's edits, stopped in the first pass
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 1,208 at 70% of the first pass
+     - 47,766 / -
+     - -
+     - Closure of the sign-off misses
+   * - eco-8b
+     - 3
+     - ECO on route-8, detailed route not finished
+     - +22.2 (extracted, before rerouting)
+     - 0.0
+     - -
+     - +10.3 (FF, extracted, before rerouting)
+     - -
+     - 2,139 after the first pass
+     - 47,766 / -
+     - -
+     - Closure of the sign-off misses
    * - route-9
      - 3
      - sign-off from an empty folder (release 1.1 rebuilt, SIGNOFF PASS)

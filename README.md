@@ -166,12 +166,17 @@ scan shift through all 40 chains.
 - The flow's global-route estimate reads setup better than extraction (by
   up to 44 ps in `route-6`, on the write data into the plane-buffer macros),
   so the flow repairs setup with a 50 ps margin and slew with a 20% margin.
-- The ECO stage (`make eco`) has not completed on a database of this size:
-  its second run on `route-6` repaired setup, hold and slew on the extracted
-  parasitics, but its detailed routing was stopped in the second pass (5,640
-  violations after the first, 28 GB) to leave memory for the release run, and
-  its sign-off has not run. The stage's own measure of the port registers'
-  offset (34.4 ps on `route-6`) and sign-off's (47.8 ps) were not reconciled.
+- The ECO stage (`make eco`) has not completed on a database of this size,
+  and the signed-off database is the main flow's (route-8 needs no ECO). On
+  route-8 (runs eco-8 to eco-8b) the stage's own timing and port-register
+  figures equal sign-off's; its edits (128 hold buffers, one slew buffer,
+  one port trim) took hold at FF from +2.0 to +10.3 ps on the extracted
+  parasitics. Its detailed routing first stopped with DRT-1231 on a pin of
+  a net it had not touched; the routing session now takes that net's wire
+  off and routes again, which passed the stop, but each pass of the
+  router then searches the whole die (about 30 minutes a pass on eight
+  threads, 27 GB), and no run has reached the end of routing or the ECO's
+  sign-off.
 - The static drop is judged at the typical corner, as sign-off does. The kit
   gives no temperature coefficient for its metal, so the drop at SS and 100 C
   is estimated (about 11 mV on the worst macro, limit 12.6 mV) and not
