@@ -418,15 +418,15 @@ are in ps. A dash marks a figure the run did not produce.
      - Closure of the sign-off misses
    * - eco-8b
      - 3
-     - ECO on route-8, detailed route not finished
-     - +22.2 (extracted, before rerouting)
+     - ECO on route-8, sign-off (SIGNOFF PASS, not released)
+     - +20.3
      - 0.0
      - -
-     - +10.3 (FF, extracted, before rerouting)
+     - +10.1 (func FF and scan_shift FF)
      - -
-     - 2,139 after the first pass
-     - 47,766 / -
-     - -
+     - 0
+     - 47,766 / 54,501
+     - 51.7% / 55.7%
      - Closure of the sign-off misses
    * - route-9
      - 3

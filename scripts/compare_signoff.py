@@ -3,7 +3,8 @@
 import json
 import sys
 
-RANK = {"pass": 0, "na": 0, "skip": 1, "open": 2, "fail": 3, "error": 4}
+# sign-off writes "n/a" for a check with nothing to judge: as good as a skip, worse than a pass
+RANK = {"pass": 0, "n/a": 1, "skip": 1, "open": 2, "fail": 3, "error": 4}
 
 
 def load(path):

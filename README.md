@@ -166,17 +166,14 @@ scan shift through all 40 chains.
 - The flow's global-route estimate reads setup better than extraction (by
   up to 44 ps in `route-6`, on the write data into the plane-buffer macros),
   so the flow repairs setup with a 50 ps margin and slew with a 20% margin.
-- The ECO stage (`make eco`) has not completed on a database of this size,
-  and the signed-off database is the main flow's (route-8 needs no ECO). On
-  route-8 (runs eco-8 to eco-8b) the stage's own timing and port-register
-  figures equal sign-off's; its edits (128 hold buffers, one slew buffer,
-  one port trim) took hold at FF from +2.0 to +10.3 ps on the extracted
-  parasitics. Its detailed routing first stopped with DRT-1231 on a pin of
-  a net it had not touched; the routing session now takes that net's wire
-  off and routes again, which passed the stop, but each pass of the
-  router then searches the whole die (about 30 minutes a pass on eight
-  threads, 27 GB), and no run has reached the end of routing or the ECO's
-  sign-off.
+- The ECO stage (`make eco`, then `make eco-signoff`) completed on `route-8`
+  only in this form (runs eco-8 to eco-8b): its routing first stopped with
+  DRT-1231 on a pin of a net it had not touched, and now takes such a net's
+  wire off and routes again; a pass of the router then searches the whole
+  die, so the stage took 1 h 58 min on eight threads for 130 new cells. Its
+  database gave SIGNOFF PASS with hold at FF +10.1 ps and setup at SS
+  +20.3 ps, but the views and own checks were not built from it, so the
+  signed-off database is still `route-8`'s (+2.0 ps of hold at FF).
 - The static drop is judged at the typical corner, as sign-off does. The kit
   gives no temperature coefficient for its metal, so the drop at SS and 100 C
   is estimated (about 11 mV on the worst macro, limit 12.6 mV) and not
