@@ -246,10 +246,27 @@ of the address channel, because it arrives 650 ps into the cycle and cannot
 reach the enable of every address bit. A new request is loaded only while no
 request is offered, so the channel carries one request every two cycles. For
 the fetchers' two-beat bursts that is one beat a cycle, and a ring request
-takes one of those slots for a single beat. Each fetcher stages one whole
-burst, so the port takes a beat each cycle while two or more planes are
-fetching. ``axi_rready`` falls only when two bursts for the same plane arrive
-back to back.
+takes one of those slots for a single beat.
+
+Each fetcher stages one whole burst of two beats. A staged beat keeps its slot
+until its last word is in the plane buffer, and the slot takes a new beat from
+the next cycle. While the blend is not reading a plane, its three banks write a
+burst in three cycles, so the port takes a beat each cycle while two or more
+planes are fetching, and ``axi_rready`` falls only when two bursts for the same
+plane arrive back to back.
+
+While the blend reads a plane, the two banks left for writes take half a beat
+a cycle (section Plane buffer bandwidth), which is exactly what each of two
+planes receives when their bursts arrive in strict turn, so there is no margin
+for a lost write. A beat is written from the cycle after it is staged. When the
+first beat of a burst is staged in a cycle in which the only word still waiting
+for that plane is on the bank being read, the third bank stays idle, the
+previous burst frees its slot a cycle late, the second beat finds both slots
+busy and ``axi_rready`` falls for one cycle. While the blend reads the plane's
+words in order, as it does for rows of a multiple of 16 pixels, each fall lasts
+one cycle and at least six cycles with ``axi_rready`` high separate two falls.
+The port then carries about seven beats in eight cycles, which does not limit
+the line budget.
 
 Plane buffer bandwidth
 ~~~~~~~~~~~~~~~~~~~~~~

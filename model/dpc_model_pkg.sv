@@ -144,9 +144,11 @@ package dpc_model_pkg;
     return {compose_pixel(set, planes, 2 * pair + 1, line), compose_pixel(set, planes, 2 * pair, line)};
   endfunction
 
-  // damaged band
+  // damaged band, with line numbers saturated at 4,095
   function automatic void damage_band(frame_set_t set, int vactive, output int first, output int last);
-    first = vactive - 1;
+    int top;
+    int bottom;
+    first = 4095;
     last = 0;
     if (set.overflow || set.rect_count == 0) begin
       first = 0;
@@ -154,9 +156,19 @@ package dpc_model_pkg;
       return;
     end
     for (int r = 0; r < int'(set.rect_count); r++) begin
-      if (int'(set.rects[r].top) < first) first = set.rects[r].top;
-      if (int'(set.rects[r].bottom) > last) last = set.rects[r].bottom;
+      top = (set.rects[r].top > 4095) ? 4095 : int'(set.rects[r].top);
+      bottom = (set.rects[r].bottom > 4095) ? 4095 : int'(set.rects[r].bottom);
+      if (top < first) first = top;
+      if (bottom > last) last = bottom;
     end
+
+    // a band whose lowest top lies after its highest bottom shows the whole screen
+    if (first > last) begin
+      first = 0;
+      last = vactive - 1;
+      return;
+    end
+    if (first > vactive - 1) first = vactive - 1;
     if (last > vactive - 1) last = vactive - 1;
   endfunction
 

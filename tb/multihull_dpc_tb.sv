@@ -112,13 +112,18 @@ module multihull_dpc_tb;
   logic [3:0]   evt_dmc_src;
   logic [39:0]  scan_out;
 
+  // ring location pins, changed only while core_rst_n is low
+  logic [39:0]  ring_base = RING_BASE;
+  int           ring_size_log2 = RING_SIZE_LOG2;
+  int           ring_slots = RING_SLOTS;
+
   multihull_dpc dut (
     .core_clk       (core_clk),
     .pix_clk        (pix_clk),
     .core_rst_n     (core_rst_n),
     .pix_rst_n      (pix_rst_n),
-    .cfg_ring_base  (RING_BASE[39:12]),
-    .cfg_ring_size  (4'(RING_SIZE_LOG2)),
+    .cfg_ring_base  (ring_base[39:12]),
+    .cfg_ring_size  (4'(ring_size_log2)),
     .axi_arvalid    (axi_arvalid),
     .axi_arready    (axi_arready),
     .axi_arid       (axi_arid),
@@ -234,6 +239,54 @@ module multihull_dpc_tb;
   int beats_waiting;
   bit arready_was_low;
   bit quiet_planes;
+  bit ar_accepted;
+
+  // beats injected ahead of the memory's own
+  typedef struct packed {
+    logic [255:0] data;
+    logic [63:0]  at;
+    logic [3:0]   id;
+    logic [1:0]   resp;
+    logic         last;
+  } extra_beat_t;
+
+  extra_beat_t extra_beats [$];
+  bit extra_on_bus;
+  longint extra_shown;
+  int extra_accepted;
+  int extra_longest_wait;
+
+  // directed read traffic: 0 any ready ID, 1 stay on the last ID, 2 change ID at each burst
+  int beat_policy;
+  int last_beat_id;
+  bit beats_held;
+  int error_next_plane;
+  longint error_edge;
+  bit short_burst [logic [39:0]];
+
+  // a ring beat held until a plane beat can follow it with an error response
+  int pair_slot;
+  int pair_stage;
+  longint pair_ring_edge;
+  longint pair_error_edge;
+
+  // ring slots changed under their read
+  int ring_late_slot;
+  bit ring_late_stale;
+  bit ring_late_written;
+  int ring_withdraw_slot;
+  int withdraw_reads;
+  realtime withdraw_time;
+  int ring_reads [int];
+  longint slot_edge [int];
+
+  // address and read channel records
+  bit record_grants;
+  int grant_id [$];
+  longint grant_cycle [$];
+  longint ring_beat_cycle [$];
+  bit trace_read;
+  logic [6:0] read_trace [$];
 
   // request record for the throughput figure
   // one queue for all planes, because Verilator 5.046 let the queues of an
@@ -326,6 +379,7 @@ module multihull_dpc_tb;
   bit last_psr;
   bit last_su;
   bit link_hold;
+  bit link_drop;
   int hold_cycles;
   bit hold_reported;
   event frame_started;
@@ -661,14 +715,26 @@ module multihull_dpc_tb;
   endfunction
 
   // ring packets as the reader executes them
+  function automatic bit packet_malformed(logic [255:0] data);
+    case (data[7:0])
+      OPCODE_NOP, OPCODE_TIMING, OPCODE_EVENT_CLEAR, OPCODE_FLIP: return 0;
+      OPCODE_PLANE: return data[23:16] >= PLANES;
+      OPCODE_DAMAGE: return data[23:16] == 0 || data[23:16] > 4;
+      OPCODE_EVENT: return data[23:16] >= SOURCES;
+      default: return 1;
+    endcase
+  endfunction
+
+  // a malformed packet is skipped with the ring error even behind a pending flip
   function automatic void execute_packet(int slot, logic [255:0] data);
     logic [7:0] opcode;
     realtime settle;
     bit held;
     opcode = data[7:0];
     settle = after_cycles($realtime, EXECUTE_CYCLES + ROUTER_CYCLES);
-    held = pending_config >= 0 && opcode inside {OPCODE_PLANE, OPCODE_DAMAGE, OPCODE_TIMING, OPCODE_FLIP};
+    held = pending_config >= 0 && opcode inside {OPCODE_PLANE, OPCODE_DAMAGE, OPCODE_TIMING, OPCODE_FLIP} && !packet_malformed(data);
     slot_time[slot] = $realtime;
+    slot_edge[slot] = core_cycle;
     if (verbose) $display("%0.1f ns: slot %0d opcode %0d%s", $realtime, slot, opcode, held ? " held" : "");
     if (held && decision == DECIDE_NONE && anchored && !vblank_done && $realtime < vblank_time - core_cycles(20))
       ring_hold_until = vblank_time;
@@ -706,6 +772,12 @@ module multihull_dpc_tb;
     ring_outstanding--;
     ring_last_beat = core_cycle;
     arready_was_low = 0;
+    if (record_grants) ring_beat_cycle.push_back(core_cycle);
+    if (ring_late_written && slot == ring_late_slot) begin
+      ring_late_slot = -1;
+      ring_late_stale = 0;
+      ring_late_written = 0;
+    end
     if (response != 2'b00 || data[8] != ring_phase) begin
       ring_retry = 1;
       return;
@@ -716,7 +788,7 @@ module multihull_dpc_tb;
     if (slot == hold_slot) hold_slot = -1;
     ring_executed++;
     ring_pointer++;
-    if (ring_pointer == RING_SLOTS) begin
+    if (ring_pointer == ring_slots) begin
       ring_pointer = 0;
       ring_phase = !ring_phase;
     end
@@ -767,12 +839,20 @@ module multihull_dpc_tb;
     burst.address = axi_araddr;
     burst.beat = 0;
     burst.slot = 0;
+    if (record_grants) begin
+      grant_id.push_back(id);
+      grant_cycle.push_back(core_cycle);
+    end
     if (id < PLANES) begin
       if (axi_arlen !== 8'd1) fail($sformatf("plane %0d request with arlen %0d", id, axi_arlen));
       if (axi_araddr[5:0] !== 6'd0) fail($sformatf("plane %0d request at %h is not 64-byte aligned", id, axi_araddr));
       if (quiet_planes) fail($sformatf("plane %0d request at %h in self-refresh", id, axi_araddr));
       if (!fetch_expected(id, axi_araddr)) fail($sformatf("plane %0d request at %h lies outside the plane's shown lines", id, axi_araddr));
       burst.beats = 2;
+      if (short_burst.exists(axi_araddr)) begin
+        burst.beats = 1;
+        short_burst.delete(axi_araddr);
+      end
       if (bursts[id].size() >= ((now_abandoned()) ? 128 : 96))
         fail($sformatf("plane %0d has more than %0d bursts outstanding", id, now_abandoned() ? 128 : 96));
       if (record_requests) begin
@@ -783,8 +863,8 @@ module multihull_dpc_tb;
     end else if (id == RING_ID) begin
       if (axi_arlen !== 8'd0) fail($sformatf("ring request with arlen %0d", axi_arlen));
       if (ring_outstanding != 0) fail("second ring request while one is outstanding");
-      if (axi_araddr !== RING_BASE + 40'(32 * ring_pointer))
-        fail($sformatf("ring request at %h, the reader is at slot %0d (%h)", axi_araddr, ring_pointer, RING_BASE + 40'(32 * ring_pointer)));
+      if (axi_araddr !== ring_base + 40'(32 * ring_pointer))
+        fail($sformatf("ring request at %h, the reader is at slot %0d (%h)", axi_araddr, ring_pointer, ring_base + 40'(32 * ring_pointer)));
       if (ring_retry && core_cycle - ring_last_request < 250)
         fail($sformatf("ring slot read again %0d cycles after the last read", core_cycle - ring_last_request));
       if (ring_retry && !arready_was_low && core_cycle - ring_last_beat > 256 + 64)
@@ -794,6 +874,31 @@ module multihull_dpc_tb;
       ring_last_request = core_cycle;
       burst.beats = 1;
       burst.slot = ring_executed;
+      ring_reads[ring_executed] = ring_reads.exists(ring_executed) ? ring_reads[ring_executed] + 1 : 1;
+
+      // the slot is written while its read is in flight, whole or only its phase bit
+      if (ring_late_slot == ring_executed) begin
+        if (ring_late_stale) begin
+          logic [255:0] stale;
+          stale = read_beat(ring_base + 40'(32 * ring_pointer));
+          stale[8] = ring_phase;
+          write_beat(ring_base + 40'(32 * ring_pointer), stale);
+          ring_late_written = 1;
+        end else ring_late_slot = -1;
+      end
+
+      // a written slot whose phase bit is taken back before its beat
+      if (ring_withdraw_slot == ring_executed) begin
+        logic [255:0] withdrawn;
+        withdrawn = read_beat(ring_base + 40'(32 * ring_pointer));
+        if (withdrawn[8] == ring_phase) begin
+          withdrawn[8] = !ring_phase;
+          write_beat(ring_base + 40'(32 * ring_pointer), withdrawn);
+          ring_withdraw_slot = -1;
+          withdraw_reads = ring_reads[ring_executed];
+          withdraw_time = $realtime;
+        end
+      end
     end else begin
       fail($sformatf("request with arid %0d", id));
       return;
@@ -817,22 +922,63 @@ module multihull_dpc_tb;
 
   function automatic void present_beat();
     int ready_ids [$];
+    int plane_ids [$];
     int id;
     burst_t burst;
     logic [39:0] address;
     logic [1:0] response;
-    if (memory_stall) begin
+    extra_on_bus = 0;
+    if (memory_stall || beats_held) begin
       axi_rvalid <= 0;
       return;
     end
+
+    // injected beats
+    if (extra_beats.size() > 0 && core_cycle >= longint'(extra_beats[0].at)) begin
+      extra_on_bus = 1;
+      extra_shown = core_cycle;
+      axi_rvalid <= 1;
+      axi_rid <= extra_beats[0].id;
+      axi_rdata <= extra_beats[0].data;
+      axi_rresp <= extra_beats[0].resp;
+      axi_rlast <= extra_beats[0].last;
+      return;
+    end
+
     for (int i = 0; i < 16; i++)
-      if (burst_ready(i)) ready_ids.push_back(i);
+      if (burst_ready(i)) begin
+        if (i == RING_ID && pair_stage == 0 && int'(bursts[i][0].slot) == pair_slot) continue;
+        ready_ids.push_back(i);
+        if (i < PLANES) plane_ids.push_back(i);
+      end
+
+    // a paired ring beat waits for a plane beat to follow it
+    if (pair_stage == 0 && pair_slot >= 0 && burst_ready(RING_ID) && int'(bursts[RING_ID][0].slot) == pair_slot &&
+        plane_ids.size() > 0)
+      ready_ids = '{RING_ID};
+    if (pair_stage == 1 && plane_ids.size() > 0) ready_ids = '{plane_ids[0]};
+
     if (ready_ids.size() == 0) begin
       axi_rvalid <= 0;
       return;
     end
     id = ready_ids[random_range(0, ready_ids.size() - 1)];
     if (hold_slot >= 0 && burst_ready(RING_ID) && int'(bursts[RING_ID][0].slot) == hold_slot) id = RING_ID;
+
+    // whole bursts, on one ID or alternating
+    if (beat_policy != 0 && pair_stage == 0 && plane_ids.size() > 0) begin
+      if (last_beat_id < PLANES && burst_ready(last_beat_id) && (beat_policy == 1 || bursts[last_beat_id][0].beat != 0))
+        id = last_beat_id;
+      else begin
+        id = plane_ids[0];
+        foreach (plane_ids[i])
+          if (plane_ids[i] != last_beat_id) begin
+            id = plane_ids[i];
+            break;
+          end
+      end
+    end
+
     burst = bursts[id][0];
     address = burst.address + 40'(32 * burst.beat);
     response = 2'b00;
@@ -840,10 +986,20 @@ module multihull_dpc_tb;
       response = error_once[address[39:5]];
       error_once.delete(address[39:5]);
     end
+    if (id < PLANES && error_next_plane > 0) begin
+      response = 2'b10;
+      error_next_plane--;
+    end
     if (id == RING_ID && int'(burst.slot) == ring_error_slot) begin
       response = ring_error_resp;
       ring_error_slot = -1;
     end
+    if (pair_stage == 0 && id == RING_ID && int'(burst.slot) == pair_slot) pair_stage = 1;
+    else if (pair_stage == 1 && id < PLANES) begin
+      response = 2'b10;
+      pair_stage = 2;
+    end
+    last_beat_id = id;
     axi_rvalid <= 1;
     axi_rid <= 4'(id);
     axi_rdata <= read_beat(address);
@@ -855,8 +1011,22 @@ module multihull_dpc_tb;
     int id;
     burst_t burst;
     id = axi_rid;
+    if (axi_rresp != 2'b00) begin
+      error_edge = core_cycle;
+      event_raise(SOURCE_AXI_ERROR, after_cycles($realtime, EXECUTE_CYCLES + ROUTER_CYCLES));
+    end
+    if (extra_on_bus) begin
+      if (core_cycle - extra_shown > extra_longest_wait) extra_longest_wait = int'(core_cycle - extra_shown);
+      void'(extra_beats.pop_front());
+      extra_accepted++;
+      return;
+    end
+    if (pair_stage == 1 && id == RING_ID) pair_ring_edge = core_cycle;
+    if (pair_stage == 2 && id < PLANES) begin
+      pair_error_edge = core_cycle;
+      pair_stage = 3;
+    end
     burst = bursts[id][0];
-    if (axi_rresp != 2'b00) event_raise(SOURCE_AXI_ERROR, after_cycles($realtime, EXECUTE_CYCLES + ROUTER_CYCLES));
     if (id == RING_ID) ring_beat(burst.slot, axi_rdata, axi_rresp);
     burst.beat = burst.beat + 1;
     if (burst.beat == burst.beats) void'(bursts[id].pop_front());
@@ -872,8 +1042,10 @@ module multihull_dpc_tb;
       end
       ring_outstanding = 0;
       ar_waiting = 0;
+      ar_accepted = 0;
       stall_left = 0;
       cycles_out_of_reset = 0;
+      extra_on_bus = 0;
       axi_rvalid <= 0;
       axi_arready <= 1;
       return;
@@ -882,7 +1054,9 @@ module multihull_dpc_tb;
     if (cycles_out_of_reset <= 2 && axi_arvalid !== 1'b0)
       fail($sformatf("ARVALID in cycle %0d after core_rst_n rose", cycles_out_of_reset));
 
-    // address channel
+    // address channel, at most one request every two cycles
+    if (ar_accepted && axi_arvalid !== 1'b0) fail($sformatf("ARVALID %b in the cycle after a request was accepted", axi_arvalid));
+    ar_accepted = 0;
     if (axi_arvalid === 1'b1) begin
       if (ar_waiting && ({axi_arid, axi_arlen, axi_arsize, axi_arburst, axi_arcache, axi_arprot} !== ar_held[24:0] ||
                          axi_araddr !== ar_held_address))
@@ -890,6 +1064,7 @@ module multihull_dpc_tb;
       if (axi_arready) begin
         accept_request();
         ar_waiting = 0;
+        ar_accepted = 1;
       end else begin
         ar_waiting = 1;
         ar_held = 64'({axi_arid, axi_arlen, axi_arsize, axi_arburst, axi_arcache, axi_arprot});
@@ -904,6 +1079,7 @@ module multihull_dpc_tb;
     if (axi_arready !== 1'b1 || memory_stall) arready_was_low = 1;
 
     // read channel
+    if (trace_read) read_trace.push_back({axi_rvalid, axi_rready === 1'b1, axi_rid, extra_on_bus});
     if (axi_rvalid && axi_rready !== 1'b1) beats_waiting++;
     if (axi_rvalid && axi_rready === 1'b1) accept_beat();
     if (!axi_rvalid || axi_rready === 1'b1) present_beat();
@@ -918,6 +1094,15 @@ module multihull_dpc_tb;
       axi_arready <= 0;
     end else axi_arready <= 1;
   endfunction
+
+  // event outputs as set at each core edge, sampled half a cycle later
+  logic [12:0] host_trace [256];
+  logic [12:0] dmc_trace [256];
+
+  always @(negedge core_clk) begin
+    host_trace[core_cycle % 256] = {evt_host_irq, evt_host_prio, evt_host_src};
+    dmc_trace[core_cycle % 256] = {evt_dmc_irq, evt_dmc_prio, evt_dmc_src};
+  end
 
   always @(posedge core_clk) begin
     core_cycle++;
@@ -935,7 +1120,7 @@ module multihull_dpc_tb;
 
   // ring writer
   function automatic void ring_clear();
-    for (int i = 0; i < RING_SLOTS; i++) write_beat(RING_BASE + 40'(32 * i), '0);
+    for (int i = 0; i < ring_slots; i++) write_beat(ring_base + 40'(32 * i), '0);
     ring_queue.delete();
     ring_pushed = 0;
     ring_written = 0;
@@ -946,8 +1131,13 @@ module multihull_dpc_tb;
     ring_hold_until = 0;
     slot_config.delete();
     slot_time.delete();
+    slot_edge.delete();
+    ring_reads.delete();
     hold_slot = -1;
     ring_error_slot = -1;
+    ring_late_slot = -1;
+    ring_late_stale = 0;
+    ring_late_written = 0;
   endfunction
 
   function automatic int ring_push(logic [255:0] packet);
@@ -957,9 +1147,9 @@ module multihull_dpc_tb;
   endfunction
 
   always @(negedge core_clk) begin
-    while (ring_queue.size() > 0 && ring_written < ring_executed + RING_SLOTS) begin
-      write_beat(RING_BASE + 40'(32 * (ring_written % RING_SLOTS)),
-                 with_phase(ring_queue.pop_front(), ((ring_written / RING_SLOTS) % 2) == 0));
+    while (ring_queue.size() > 0 && ring_written < ring_executed + ring_slots && ring_written != ring_late_slot) begin
+      write_beat(ring_base + 40'(32 * (ring_written % ring_slots)),
+                 with_phase(ring_queue.pop_front(), ((ring_written / ring_slots) % 2) == 0));
       ring_written++;
     end
   end
@@ -1256,6 +1446,10 @@ module multihull_dpc_tb;
     frame_kind_e starts;
     next = v + 1;
     starts = KIND_NONE;
+    if (link_drop && next == int'(timing.vactive) && frame_kind != KIND_NONE) begin
+      link_hold_start();
+      return;
+    end
     if (frame_kind == KIND_PSR || next >= int'(timing.vactive)) begin
       if (vid_su_active === 1'b1 && !last_su) starts = KIND_SU;
       else if (vid_de === 1'b1) starts = KIND_NORMAL;
@@ -1284,6 +1478,20 @@ module multihull_dpc_tb;
       end
     end
     prepare_line();
+  endfunction
+
+  // a link found low at the end of the last active line holds the generator at vblank start
+  function automatic void link_hold_start();
+    link_drop = 0;
+    line_shown = 0;
+    event_maybe(SOURCE_VBLANK);
+    if (timing_waiting) begin
+      timing = timing_sent;
+      timing_waiting = 0;
+      event_maybe(SOURCE_TIMING);
+    end
+    if (verbose) $display("%0.1f ns: link hold after frame %0d", $realtime, frame_number);
+    go_dark();
   endfunction
 
   function automatic void go_dark();
@@ -1452,6 +1660,10 @@ module multihull_dpc_tb;
     while (newest_flip < config_index) @(posedge core_clk);
   endtask
 
+  task automatic wait_slot(int slot);
+    while (!slot_edge.exists(slot)) @(posedge core_clk);
+  endtask
+
   task automatic wait_ring_idle();
     while (ring_queue.size() > 0 || ring_executed < ring_pushed) @(posedge core_clk);
   endtask
@@ -1519,23 +1731,8 @@ module multihull_dpc_tb;
     return queue_frame(full_screen_frame(config_count));
   endfunction
 
-  // the link also goes down, since the core sends its reset timing set to the generator when it leaves reset
-  task automatic core_reset_pulse(int cycles, int delay = 0, realtime release_phase = 0.4, bit refill = 0);
-    arready_block = 1;
-    forever begin
-      @(posedge core_clk);
-      #0.3;
-      if (axi_arvalid === 1'b1) break;
-    end
-    repeat (delay) begin
-      @(posedge core_clk);
-      #0.3;
-    end
-    core_rst_n = 0;
-    #0.001;
-    if (axi_arvalid !== 1'b0 || axi_rready !== 1'b0) fail("ARVALID or RREADY still high in the cycle in which core_rst_n fell");
-
-    // model state returns to its defaults
+  // model state returns to its defaults
+  function automatic void core_reset_model();
     event_reset();
     event_check_from = 1.0e18;
     ring_clear();
@@ -1551,10 +1748,30 @@ module multihull_dpc_tb;
     timing_waiting = 0;
     repeats_in_row = 0;
     repeats_least = 0;
+    psr_mode = 0;
+    quiet_planes = 0;
     vid_link_ready = 0;
     decision = DECIDE_UNKNOWN;
     frame_dark = 1;
     dark_from = $realtime + 8 * PIX_PERIOD;
+  endfunction
+
+  // the link also goes down, since the core sends its reset timing set to the generator when it leaves reset
+  task automatic core_reset_pulse(int cycles, int delay = 0, realtime release_phase = 0.4, bit refill = 0);
+    arready_block = 1;
+    forever begin
+      @(posedge core_clk);
+      #0.3;
+      if (axi_arvalid === 1'b1) break;
+    end
+    repeat (delay) begin
+      @(posedge core_clk);
+      #0.3;
+    end
+    core_rst_n = 0;
+    #0.001;
+    if (axi_arvalid !== 1'b0 || axi_rready !== 1'b0) fail("ARVALID or RREADY still high in the cycle in which core_rst_n fell");
+    core_reset_model();
     if (refill) refill_index = queue_after_core_reset();
 
     // a short pulse ends before the pixel side has gone dark
@@ -1575,25 +1792,33 @@ module multihull_dpc_tb;
     join
   endtask
 
+  // self-refresh ends, and the repeats are counted again from 0
+  function automatic void pix_reset_model();
+    vid_link_ready = 0;
+    frame_abandoned();
+    for (int s = 0; s < SOURCES; s++)
+      if ($realtime < event_change[s]) event_unsure(s);
+    event_maybe(SOURCE_TIMING);
+    repeats_in_row = 0;
+    repeats_least = 0;
+    psr_mode = 0;
+    quiet_planes = 0;
+    anchored = 0;
+    frame_kind = KIND_NONE;
+    vblank_done = 1;
+    request_done = 1;
+    decision = DECIDE_UNKNOWN;
+  endfunction
+
   // the link is held down until the resent timing set is taken, because a generator that counts on
   // its reset timing would run a whole 1,800-line frame first
   task automatic pix_reset_pulse(int cycles, realtime offset = 0.2, realtime release_phase = -1.0);
     @(negedge pix_clk);
     #(offset);
     pix_rst_n = 0;
-    vid_link_ready = 0;
-    frame_abandoned();
     #0.001;
     if (vid_de !== 1'b0) fail("vid_de still high in the cycle in which pix_rst_n fell");
-    for (int s = 0; s < SOURCES; s++)
-      if ($realtime < event_change[s]) event_unsure(s);
-    event_maybe(SOURCE_TIMING);
-    repeats_least = 0;
-    anchored = 0;
-    frame_kind = KIND_NONE;
-    vblank_done = 1;
-    request_done = 1;
-    decision = DECIDE_UNKNOWN;
+    pix_reset_model();
     repeat (cycles) @(posedge pix_clk);
     if (release_phase >= 0) begin
       @(posedge pix_clk);
@@ -2705,6 +2930,922 @@ module multihull_dpc_tb;
     wait_frame();
   endtask
 
+  // exact checks on the event outputs
+  function automatic logic [12:0] shown(bit irq, int level, int source);
+    return {irq, 8'(level), 4'(source)};
+  endfunction
+
+  function automatic void expect_outputs(bit target, longint output_edge, logic [12:0] expected, string what);
+    logic [12:0] seen;
+    if (output_edge >= core_cycle || core_cycle - output_edge > 200) begin
+      fail($sformatf("%s: event outputs of core edge %0d are not recorded (now %0d)", what, output_edge, core_cycle));
+      return;
+    end
+    seen = target ? dmc_trace[output_edge % 256] : host_trace[output_edge % 256];
+    if (seen !== expected)
+      fail($sformatf("%s: %s outputs set at core edge %0d are irq %b prio %0d src %0d, expected irq %b prio %0d src %0d", what,
+                     target ? "dmc" : "host", output_edge, seen[12], seen[11:4], seen[3:0], expected[12], expected[11:4], expected[3:0]));
+  endfunction
+
+  // the first edge at which a target's irq rises shows all occurrences counted together
+  task automatic expect_first_rise(bit target, logic [12:0] expected, int cycles, string what);
+    logic [12:0] seen;
+    for (int cycle = 0; cycle < cycles; cycle++) begin
+      @(negedge core_clk);
+      seen = target ? {evt_dmc_irq, evt_dmc_prio, evt_dmc_src} : {evt_host_irq, evt_host_prio, evt_host_src};
+      if (seen[12] === 1'b1) begin
+        if (seen !== expected)
+          fail($sformatf("%s: %s irq rose with prio %0d src %0d, expected prio %0d src %0d", what, target ? "dmc" : "host",
+                         seen[11:4], seen[3:0], expected[11:4], expected[3:0]));
+        return;
+      end
+    end
+    fail($sformatf("%s: %s irq did not rise within %0d core cycles", what, target ? "dmc" : "host", cycles));
+  endtask
+
+  // after the frame's fetch, when a ring beat meets no plane traffic
+  task automatic wait_quiet();
+    while (!(anchored && frame_kind == KIND_NORMAL && v >= 1 && v < int'(timing.vactive) - 3)) @(posedge pix_clk);
+  endtask
+
+  task automatic wait_error_beat();
+    error_edge = -1;
+    while (error_edge < 0) @(posedge core_clk);
+    wait_core(8);
+  endtask
+
+  // grants follow the order 0, 1, 2, ring among the requesters that wait
+  function automatic void check_rotation(string what, bit ring_waiting, bit ring_timed, int bursts_each);
+    int remaining [PLANES];
+    bit ring_known;
+    int beat_index;
+    longint ring_due;
+    ring_known = ring_waiting && grant_id[0] != RING_ID;
+    ring_due = -1;
+    beat_index = 0;
+    foreach (remaining[p]) remaining[p] = bursts_each;
+    if (grant_id[0] < PLANES) remaining[grant_id[0]]--;
+    for (int i = 1; i < grant_id.size(); i++) begin
+      int previous;
+      int position;
+      previous = (grant_id[i - 1] < PLANES) ? grant_id[i - 1] : PLANES;
+
+      // an empty slot is read again 256 cycles after its beat, and its request is allowed eight cycles to reach the arbiter
+      while (beat_index < ring_beat_cycle.size() && ring_beat_cycle[beat_index] < grant_cycle[i - 1]) begin
+        if (ring_timed) ring_due = ring_beat_cycle[beat_index] + 256 + 8;
+        beat_index++;
+      end
+      if (ring_due >= 0 && grant_cycle[i - 1] >= ring_due) ring_known = 1;
+
+      for (int step = 1; step <= PLANES + 1; step++) begin
+        position = (previous + step) % (PLANES + 1);
+        if ((position < PLANES && grant_id[i] == position) || (position == PLANES && grant_id[i] == RING_ID)) break;
+        if (position < PLANES && remaining[position] > 0) begin
+          fail($sformatf("%s: grant %0d at cycle %0d went to ID %0d after ID %0d while fetcher %0d waited", what, i,
+                         grant_cycle[i], grant_id[i], grant_id[i - 1], position));
+          return;
+        end
+        if (position == PLANES && ring_known) begin
+          fail($sformatf("%s: grant %0d at cycle %0d went to ID %0d after ID %0d while the ring reader waited", what, i,
+                         grant_cycle[i], grant_id[i], grant_id[i - 1]));
+          return;
+        end
+      end
+      if (grant_id[i] == RING_ID) begin
+        ring_known = 0;
+        ring_due = -1;
+      end else if (grant_id[i] < PLANES) remaining[grant_id[i]]--;
+    end
+  endfunction
+
+  task automatic run_arbiter();
+    frame_set_t f;
+    int index;
+    latency_min = 20;
+    latency_max = 20;
+    init_run(SMALL_TIMING);
+    f = '0;
+    for (int k = 0; k < PLANES; k++) f.planes[k] = plane(1, plane_base(1, k), 512, 0, 0, 128, 8, (k == 0) ? 255 : 100);
+    boot(f);
+    index = 1;
+
+    // a flip taken at vblank start starts the fetch, round 1 keeps the ring reader busy with NOPs
+    for (int round = 0; round < 2; round++) begin
+      bit ring_waiting;
+      longint limit;
+      wait_frame();
+      index = queue_frame(with_primary(f, index + 1));
+      wait_executed(index);
+      wait_line(timing.vactive - 1);
+      if (bursts_outstanding() != 0) fail($sformatf("arbiter: %0d plane bursts outstanding in the last line", bursts_outstanding()));
+      if (round == 1) repeat (40) void'(ring_push(raw_packet(OPCODE_NOP)));
+      arready_block = 1;
+      while (!vblank_done) @(posedge core_clk);
+      wait_core(400);
+      grant_id.delete();
+      grant_cycle.delete();
+      ring_beat_cycle.delete();
+      ring_waiting = round == 1 || (ring_outstanding == 0 && core_cycle - ring_last_beat > 256 + 8);
+      record_grants = 1;
+      arready_block = 0;
+      limit = core_cycle + 2000;
+      while (grant_id.size() < 150 && core_cycle < limit) @(posedge core_clk);
+      record_grants = 0;
+      if (grant_id.size() < 150) fail($sformatf("arbiter: %0d grants in 2000 cycles after ARREADY rose", grant_id.size()));
+      else check_rotation($sformatf("arbiter round %0d", round), ring_waiting, round == 0, 64);
+      if (grant_cycle.size() > 1)
+        $display("arbiter: %0d grants in %0d cycles, the first to ID %0d", grant_id.size(), grant_cycle[$] - grant_cycle[0], grant_id[0]);
+      wait_shown(index);
+    end
+    wait_frame();
+  endtask
+
+  // bursts of one plane back to back, or of two planes in turn, at one beat a cycle from an empty queue
+  task automatic rready_bursts(bit turns);
+    frame_set_t f;
+    int index;
+    int first;
+    int accepted;
+    int low;
+    longint limit;
+    latency_min = 10;
+    latency_max = 10;
+    init_run(SMALL_TIMING);
+    f = '0;
+    f.planes[0] = plane(1, plane_base(1, 0), 512, 0, 0, 128, 8, 255);
+    f.planes[1] = plane(1, plane_base(1, 1), 512, 0, 0, 128, 8, 100);
+    boot(f);
+    wait_frame();
+    index = queue_frame(with_primary(f, 2));
+    wait_executed(index);
+    wait_line(timing.vactive - 1);
+    beats_held = 1;
+    while (!vblank_done) @(posedge core_clk);
+    wait_core(400);
+    read_trace.delete();
+    trace_read = 1;
+    beat_policy = turns ? 2 : 1;
+    last_beat_id = 0;
+    beats_held = 0;
+    limit = core_cycle + 3000;
+    while (bursts_outstanding() > 0 && core_cycle < limit) @(posedge core_clk);
+    trace_read = 0;
+    beat_policy = 0;
+
+    first = -1;
+    foreach (read_trace[i])
+      if (first < 0 && read_trace[i][6]) first = i;
+    accepted = 0;
+    low = 0;
+    foreach (read_trace[i]) if (read_trace[i][6] && !read_trace[i][5]) low++;
+    if (first < 0) fail("rready: no beat presented");
+    else if (!turns) begin
+      for (int i = first; i < read_trace.size() && read_trace[i][6] && read_trace[i][5]; i++) accepted++;
+      $display("rready: %0d beats of one plane accepted back to back before axi_rready fell, %0d cycles with a beat held", accepted, low);
+      if (accepted != 4)
+        fail($sformatf("rready: axi_rready fell after %0d beats of back-to-back bursts of one plane, expected 4", accepted));
+      if (low == 0) fail("rready: axi_rready never fell under back-to-back bursts of one plane");
+    end else begin
+      int falls;
+      int high;
+      falls = 0;
+      high = -1;
+      // while the blend reads, a fall lasts one cycle and at least six cycles pass between falls
+      for (int i = first; i < read_trace.size(); i++) begin
+        if (read_trace[i][5]) begin
+          if (high >= 0) high++;
+        end else if (read_trace[i][6]) begin
+          if (i > 0 && !read_trace[i - 1][5]) fail($sformatf("rready_turns: axi_rready low for two cycles at trace cycle %0d", i));
+          if (high >= 0 && high < 6) fail($sformatf("rready_turns: axi_rready fell again after %0d cycles high", high));
+          falls++;
+          high = 0;
+        end
+      end
+      $display("rready_turns: bursts of two planes in turn, %0d single-cycle falls, %0d cycles with a beat held", falls, low);
+    end
+    wait_shown(index);
+    wait_frame();
+  endtask
+
+  task automatic run_rready();
+    rready_bursts(0);
+  endtask
+
+  task automatic run_rready_turns();
+    rready_bursts(1);
+  endtask
+
+  // beats on IDs that the block never issues are accepted and dropped
+  task automatic run_unknown_id();
+    int index;
+    int ids [12] = '{3, 4, 5, 6, 7, 9, 10, 11, 12, 13, 14, 15};
+    latency_min = 20;
+    latency_max = 200;
+    init_run(SMALL_TIMING);
+    queue_event(SOURCE_AXI_ERROR, 200, 0);
+    boot(full_screen_frame(1));
+    index = 1;
+    for (int n = 0; n < 4; n++) begin
+      longint at;
+      at = core_cycle;
+      for (int b = 0; b < 120; b++) begin
+        extra_beat_t beat;
+        at += random_range(0, 50);
+        beat.at = 64'(at);
+        beat.id = 4'(ids[random_range(0, 11)]);
+        beat.resp = 2'b00;
+        beat.last = random_range(0, 1);
+        for (int w = 0; w < 8; w++) beat.data[32 * w +: 32] = random_word();
+        extra_beats.push_back(beat);
+      end
+      index = queue_frame(with_primary(random_frame(index + 1), index + 1));
+      wait_shown(index);
+    end
+    while (extra_beats.size() > 0) @(posedge core_clk);
+    wait_frame();
+    $display("unknown_id: %0d beats on unknown IDs accepted, the longest wait %0d cycles", extra_accepted, extra_longest_wait);
+    if (extra_longest_wait > 32) fail($sformatf("unknown_id: a beat on an unknown ID waited %0d cycles", extra_longest_wait));
+    if (evt_host_irq !== 1'b0) fail("unknown_id: the AXI-error event is pending after beats with OKAY responses");
+  endtask
+
+  // an error response adds its occurrence whatever its ID
+  task automatic run_unknown_error();
+    int ids [2] = '{5, 12};
+    latency_min = 20;
+    latency_max = 100;
+    init_run(SMALL_TIMING);
+    queue_event(SOURCE_AXI_ERROR, 200, 0);
+    boot(full_screen_frame(1));
+    foreach (ids[i]) begin
+      extra_beat_t beat;
+      wait_quiet();
+      beat = '0;
+      beat.at = 64'(core_cycle);
+      beat.id = 4'(ids[i]);
+      beat.resp = (i == 0) ? 2'b10 : 2'b11;
+      beat.last = 1;
+      extra_beats.push_back(beat);
+      wait_error_beat();
+      expect_outputs(0, error_edge + 5, shown(0, 0, 0), $sformatf("unknown_error: ID %0d", ids[i]));
+      expect_outputs(0, error_edge + 6, shown(1, 200, SOURCE_AXI_ERROR), $sformatf("unknown_error: ID %0d", ids[i]));
+      queue_event_clear(16'(1 << SOURCE_AXI_ERROR));
+      wait_ring_idle();
+      wait_core(12);
+      if (evt_host_irq !== 1'b0) fail($sformatf("unknown_error: more than one occurrence for one error beat on ID %0d", ids[i]));
+    end
+    wait_frame();
+  endtask
+
+  task automatic run_event_edges();
+    int index;
+    int slot;
+    longint beat_edge;
+    latency_min = 20;
+    latency_max = 60;
+    init_run(SMALL_TIMING);
+    queue_event(SOURCE_AXI_ERROR, 200, 0);
+    queue_event(SOURCE_FLIP, 10, 0);
+    queue_event(SOURCE_OVERFLOW, 20, 0);
+    boot(full_screen_frame(1));
+    index = 1;
+    repeat (3) queue_event_clear(16'(1 << SOURCE_AXI_ERROR | 1 << SOURCE_FLIP | 1 << SOURCE_OVERFLOW));
+    wait_ring_idle();
+    wait_core(20);
+
+    // an error beat is counted at the second edge after it and shown four edges later
+    error_next_plane = 1;
+    wait_error_beat();
+    expect_outputs(0, error_edge + 5, shown(0, 0, 0), "event_edges: AXI error");
+    expect_outputs(0, error_edge + 6, shown(1, 200, SOURCE_AXI_ERROR), "event_edges: AXI error");
+
+    // a packet takes effect at the third edge after its beat
+    wait_quiet();
+    slot = ring_push(event_packet(SOURCE_AXI_ERROR, 150, 0));
+    wait_slot(slot);
+    wait_core(9);
+    beat_edge = slot_edge[slot];
+    expect_outputs(0, beat_edge + 6, shown(1, 200, SOURCE_AXI_ERROR), "event_edges: EVENT");
+    expect_outputs(0, beat_edge + 7, shown(1, 150, SOURCE_AXI_ERROR), "event_edges: EVENT");
+
+    // a clear sets the outputs to 0 at its edge and the three after it
+    error_next_plane = 1;
+    wait_error_beat();
+    wait_quiet();
+    for (int left = 1; left >= 0; left--) begin
+      slot = ring_push(event_clear_packet(16'(1 << SOURCE_AXI_ERROR)));
+      wait_slot(slot);
+      wait_core(9);
+      beat_edge = slot_edge[slot];
+      expect_outputs(0, beat_edge + 2, shown(1, 150, SOURCE_AXI_ERROR), "event_edges: EVENT_CLEAR");
+      for (int k = 3; k <= 6; k++) expect_outputs(0, beat_edge + k, shown(0, 0, 0), "event_edges: EVENT_CLEAR");
+      expect_outputs(0, beat_edge + 7, left > 0 ? shown(1, 150, SOURCE_AXI_ERROR) : shown(0, 0, 0), "event_edges: EVENT_CLEAR");
+    end
+
+    // a clear and an occurrence at one edge, from each count
+    for (int count_before = 3; count_before >= 0; count_before--) begin
+      int count_after;
+      string what;
+      count_after = (count_before == 0) ? 1 : count_before;
+      what = $sformatf("event_edges: clear and occurrence at one edge from count %0d", count_before);
+      if (count_before > 0) begin
+        error_next_plane = count_before;
+        while (error_next_plane > 0) @(posedge core_clk);
+        wait_core(20);
+      end
+      wait_quiet();
+      pair_slot = ring_push(event_clear_packet(16'(1 << SOURCE_AXI_ERROR)));
+      pair_stage = 0;
+      while (pair_stage != 3) @(posedge core_clk);
+      wait_core(10);
+      beat_edge = pair_ring_edge;
+      pair_slot = -1;
+      pair_stage = 0;
+      if (pair_error_edge != beat_edge + 1) begin
+        fail($sformatf("%s: the ring and error beats were accepted at core edges %0d and %0d", what, beat_edge, pair_error_edge));
+        continue;
+      end
+      for (int k = 3; k <= 6; k++) expect_outputs(0, beat_edge + k, shown(0, 0, 0), what);
+      expect_outputs(0, beat_edge + 7, shown(1, 150, SOURCE_AXI_ERROR), what);
+
+      // count what is left one clear at a time
+      wait_quiet();
+      for (int left = count_after; left > 0; left--) begin
+        slot = ring_push(event_clear_packet(16'(1 << SOURCE_AXI_ERROR)));
+        wait_slot(slot);
+        wait_core(9);
+        expect_outputs(0, slot_edge[slot] + 7, (left > 1) ? shown(1, 150, SOURCE_AXI_ERROR) : shown(0, 0, 0),
+                       $sformatf("%s, clear %0d of %0d", what, count_after - left + 1, count_after));
+      end
+      $display("%s: %0d occurrences left", what, count_after);
+    end
+
+    // flip taken and damage overflow of one take appear together
+    for (int r = 0; r < 5; r++) queue_damage(4, rect(r, r), rect(r, r + 1), rect(r + 1, r + 1), rect(r, r + 2));
+    index = queue_frame(full_screen_frame(index + 1));
+    wait_executed(index);
+    expect_first_rise(0, shown(1, 20, SOURCE_OVERFLOW), 20000, "event_edges: take with overflow");
+    wait_shown(index);
+    queue_event_clear(16'(1 << SOURCE_FLIP | 1 << SOURCE_OVERFLOW));
+
+    // vblank start and timing taken of one vblank start appear together
+    queue_event(SOURCE_VBLANK, 30, 1);
+    queue_event(SOURCE_TIMING, 40, 1);
+    wait_frame();
+    wait_quiet();
+    repeat (3) queue_event_clear(16'(1 << SOURCE_VBLANK | 1 << SOURCE_TIMING));
+    void'(ring_push(timing_packet(timing)));
+    wait_ring_idle();
+    wait_core(12);
+    if (evt_dmc_irq !== 1'b0) fail("event_edges: dmc irq high after the vblank-start and timing-taken events were cleared");
+    expect_first_rise(1, shown(1, 40, SOURCE_TIMING), 20000, "event_edges: vblank start with a timing set");
+    wait_frame();
+  endtask
+
+  // both resets low at once, in either order, staggered or nested
+  task automatic overlap_reset(bit pixel_first, bit nested, int gap, bit refill);
+    bit pixel_released_first;
+    arready_block = 1;
+    @(negedge pix_clk);
+    #0.2;
+    for (int which = 0; which < 2; which++) begin
+      if (pixel_first == (which == 0)) begin
+        pix_rst_n = 0;
+        #0.001;
+        if (vid_de !== 1'b0) fail("overlap: vid_de still high in the cycle in which pix_rst_n fell");
+        pix_reset_model();
+      end else begin
+        core_rst_n = 0;
+        #0.001;
+        if (axi_arvalid !== 1'b0 || axi_rready !== 1'b0) fail("overlap: ARVALID or RREADY still high in the cycle in which core_rst_n fell");
+        core_reset_model();
+        if (refill) refill_index = queue_after_core_reset();
+      end
+      repeat (gap) @(posedge core_clk);
+      #0.3;
+    end
+
+    pixel_released_first = pixel_first != nested;
+    for (int which = 0; which < 2; which++) begin
+      if (pixel_released_first == (which == 0)) begin
+        pix_rst_n = 1;
+        link_hold = 1;
+        hold_cycles = 0;
+        hold_reported = 0;
+      end else begin
+        arready_block = 0;
+        core_rst_n = 1;
+        event_check_from = after_cycles($realtime, ROUTER_CYCLES + 3);
+        pixel_events_lost_until = after_cycles($realtime, 20);
+      end
+      if (which == 0) begin
+        repeat (gap) @(posedge core_clk);
+        #0.4;
+      end
+    end
+  endtask
+
+  task automatic run_overlap();
+    int index;
+    latency_min = 50;
+    latency_max = 150;
+    init_run(SMALL_TIMING);
+    queue_event(SOURCE_TIMING, 250, 1);
+    queue_event(SOURCE_FLIP, 20, 0);
+    queue_event(SOURCE_RING_ERROR, 100, 0);
+    boot(full_screen_frame(1));
+    index = 1;
+    for (int trial = 0; trial < 6; trial++) begin
+      bit pixel_first;
+      bit nested;
+      bit refill;
+      string what;
+      pixel_first = trial % 2;
+      nested = (trial / 2) % 2;
+      refill = trial < 4;
+      what = $sformatf("overlap: %s reset first, %s%s", pixel_first ? "pixel" : "core", nested ? "nested" : "staggered",
+                       refill ? "" : ", no flip after it");
+      index = queue_frame(full_screen_frame(index + 1));
+      wait_shown(index);
+      queue_event(SOURCE_RING_ERROR, 100, 0);
+      void'(ring_push(raw_packet(8'h7f)));
+      wait_ring_idle();
+      wait_line(2 + trial % 3);
+      overlap_reset(pixel_first, nested, 10 + 7 * trial, refill);
+
+      // the core reset set everything back, so the link stays down until a timing set is taken
+      if (refill) index = refill_index;
+      else begin
+        void'(ring_push(timing_packet(timing)));
+        queue_event(SOURCE_TIMING, 250, 1);
+        queue_event(SOURCE_FLIP, 20, 0);
+        index = candidate_base;
+      end
+      while (!slot_time.exists(0)) @(posedge core_clk);
+      wait_core(150);
+      resume_link();
+      expect_event(1, SOURCE_TIMING, 200, what);
+      event_resolve(SOURCE_TIMING, 1);
+      expect_video(what);
+      wait_shown(index);
+      if (!refill && active_config != candidate_base) fail($sformatf("%s: the first frame did not show the reset set", what));
+      wait_frame();
+      queue_event_clear(16'(1 << SOURCE_TIMING));
+      if (verbose) $display("%s: video resumed", what);
+    end
+    index = queue_frame(full_screen_frame(index + 1));
+    wait_shown(index);
+    wait_frame();
+  endtask
+
+  // a pixel reset in self-refresh, with a flip pending, and in a selective update
+  task automatic run_psr_reset();
+    int index;
+    timing_set_t t;
+    t = SMALL_TIMING;
+    t.psr_frames = 2;
+    latency_min = 50;
+    latency_max = 150;
+    init_run(t);
+    queue_event(SOURCE_PSR_ENTRY, 50, 0);
+    queue_event(SOURCE_PSR_EXIT, 60, 1);
+    queue_event(SOURCE_SU_DONE, 70, 1);
+    boot(full_screen_frame(1));
+    index = queue_frame(full_screen_frame(2));
+    wait_shown(index);
+    for (int trial = 0; trial < 3; trial++) begin
+      int first;
+      string what;
+      what = $sformatf("psr_reset: pixel reset %s", (trial == 0) ? "in self-refresh" :
+                       (trial == 1) ? "in self-refresh with a flip pending" : "in a selective update");
+      while (!psr_mode) wait_frame();
+      wait_frame();
+      if (trial == 1) begin
+        wait_line(1);
+        index = queue_frame(full_screen_frame(index + 1));
+        wait_executed(index);
+        if (v > 3) fail($sformatf("%s: the FLIP completed on line %0d", what, v));
+      end
+      if (trial == 2) begin
+        index = queue_frame(full_screen_frame(index + 1));
+        while (frame_kind != KIND_SU) wait_frame();
+        event_maybe(SOURCE_SU_DONE);
+      end
+      if (v < 3) wait_line(3);
+      pix_reset_pulse(4);
+      expect_video(what);
+      first = frame_number;
+      if (frame_kind != KIND_NORMAL || vid_psr_active !== 1'b0) fail($sformatf("%s: the first frame after it is %s", what, frame_kind.name()));
+      while (!frame_resolved) @(posedge pix_clk);
+      if (active_config != index) fail($sformatf("%s: the first frame after it shows set %0d, expected %0d", what, active_config, index));
+
+      // the first frame is a repeat unless it shows the pending flip
+      while (!psr_mode) wait_frame();
+      $display("%s: self-refresh again %0d frames after it", what, frame_number - first);
+      if (frame_number - first != int'(timing.psr_frames) + ((trial == 1) ? 1 : 0))
+        fail($sformatf("%s: self-refresh again %0d frames after the first one, expected %0d", what, frame_number - first,
+                       int'(timing.psr_frames) + ((trial == 1) ? 1 : 0)));
+    end
+    index = queue_frame(full_screen_frame(index + 1));
+    while (frame_kind != KIND_SU) wait_frame();
+    wait_frame();
+  endtask
+
+  // a link that falls while the generator counts holds it at the end of the last active line
+  task automatic run_link_drop();
+    int index;
+    latency_min = 50;
+    latency_max = 150;
+    init_run(SMALL_TIMING);
+    queue_event(SOURCE_VBLANK, 30, 1);
+    boot(full_screen_frame(1));
+    index = 1;
+    for (int trial = 0; trial < 2; trial++) begin
+      int dropped;
+      int edges;
+      int lines;
+      timing_set_t syncs;
+      string what;
+      what = $sformatf("link_drop: link fell in %s", (trial == 0) ? "active video" : "vblank");
+      index = queue_frame(full_screen_frame(index + 1));
+      wait_shown(index);
+      wait_frame();
+      wait_line((trial == 0) ? 3 : int'(timing.vactive) + 2);
+      @(negedge pix_clk);
+      vid_link_ready = 0;
+      link_drop = 1;
+      dropped = frame_number;
+      while (anchored) @(posedge pix_clk);
+      if (frame_number != dropped + trial)
+        fail($sformatf("%s: the generator stopped after frame %0d, expected after frame %0d", what, frame_number, dropped + trial));
+
+      // a timing set and a flip while the link is down
+      syncs = timing;
+      syncs.hsync_start = (timing.hsync_start == 68) ? 66 : 68;
+      syncs.hsync_width = (timing.hsync_width == 4) ? 7 : 4;
+      syncs.vsync_start = (timing.vsync_start == 10) ? 9 : 10;
+      void'(ring_push(timing_packet(syncs)));
+      index = queue_frame(full_screen_frame(index + 1));
+      wait_executed(index);
+      repeat (3) queue_event_clear(16'(1 << SOURCE_VBLANK));
+      wait_ring_idle();
+      wait_core(1500);
+      if (evt_dmc_irq !== 1'b0) fail($sformatf("%s: vblank-start event pending during the hold after three clears", what));
+
+      // counting resumes from vblank start, and the pending flip starts a frame vtotal_min - vactive lines later
+      resume_link();
+      edges = 0;
+      while (vid_de !== 1'b1 && edges < 4 * RESET_HTOTAL) begin
+        @(posedge pix_clk);
+        #0.1;
+        edges++;
+      end
+      lines = int'(timing.vtotal_min) - int'(timing.vactive);
+      $display("%s: vid_de rose on pix_clk edge %0d after vid_link_ready", what, edges);
+      if (edges < lines * int'(timing.htotal) + 5 || edges > lines * int'(timing.htotal) + 8)
+        fail($sformatf("%s: vid_de rose on pix_clk edge %0d after vid_link_ready rose, expected %0d lines and the link flops", what,
+                       edges, lines));
+      if (evt_dmc_irq !== 1'b1 || evt_dmc_src !== 4'(SOURCE_VBLANK))
+        fail($sformatf("%s: no vblank-start event after the link rose", what));
+      queue_event_clear(16'(1 << SOURCE_VBLANK));
+      wait_ring_idle();
+      wait_core(12);
+      if (evt_dmc_irq !== 1'b0) fail($sformatf("%s: more than one vblank-start event when the link rose", what));
+      wait_shown(index);
+      wait_frame();
+    end
+  endtask
+
+  // a flip meets the start request that would enter self-refresh
+  task automatic run_psr_late_flip();
+    int index;
+    int completions [7] = '{-1, 1, 2, 3, 4, 5, 7};
+    timing_set_t t;
+    t = SMALL_TIMING;
+    t.psr_frames = 2;
+    latency_min = 20;
+    latency_max = 60;
+    init_run(t);
+    queue_event(SOURCE_PSR_ENTRY, 50, 0);
+    queue_event(SOURCE_PSR_EXIT, 60, 1);
+    queue_event(SOURCE_SU_DONE, 70, 1);
+    boot(full_screen_frame(1));
+    index = 1;
+    foreach (completions[i]) begin
+      int slot;
+      int completed;
+      bit entered;
+      realtime request;
+      index = queue_frame(with_primary(full_screen_frame(index), index + 1));
+      wait_shown(index);
+      while (!(frame_kind == KIND_NORMAL && frame_resolved && repeats_in_row == int'(timing.psr_frames))) @(posedge pix_clk);
+
+      // the counters reach the request line one pixel clock before the bench's own line count
+      request = frame_start - PIX_PERIOD + (timing.vtotal_max - timing.vrr_lead) * line_period;
+      index = queue_frame(with_primary(full_screen_frame(index), index + 1), 1);
+      slot = ring_pushed - 1;
+      release_flip_at(core_edge_after(request) + (completions[i] - 4) * core_period - 0.1);
+      wait_frame();
+      completed = landing_edge(slot, request) + 3;
+      entered = frame_kind == KIND_PSR;
+      $display("psr_late_flip: FLIP completed at core edge %0d after the request edge, %s", completed,
+               entered ? "self-refresh entered" : "taken");
+      if (completed != completions[i])
+        fail($sformatf("psr_late_flip: FLIP completed at core edge %0d after the request edge, aimed at %0d", completed, completions[i]));
+      if (completed <= 2 && entered)
+        fail($sformatf("psr_late_flip: a FLIP completed at core edge %0d after the request edge lost to self-refresh entry", completed));
+      if (completed >= 5 && !entered)
+        fail($sformatf("psr_late_flip: a FLIP completed at core edge %0d after the request edge kept the panel out of self-refresh", completed));
+      if (entered) begin
+        wait_frame();
+        if (frame_kind != KIND_SU)
+          fail($sformatf("psr_late_flip: the frame after self-refresh entry is %s, expected a selective update", frame_kind.name()));
+      end
+      wait_shown(index);
+    end
+    wait_frame();
+  endtask
+
+  task automatic run_inverted_band();
+    int index;
+    int first [8] = '{0, 0, 1, 2, 3, 2, 7, 0};
+    int last [8] = '{7, 7, 6, 2, 7, 7, 7, 7};
+    timing_set_t t;
+    t = SMALL_TIMING;
+    t.psr_frames = 1;
+    latency_min = 50;
+    latency_max = 150;
+    init_run(t);
+    boot(full_screen_frame(1));
+    index = queue_frame(full_screen_frame(2));
+    wait_shown(index);
+    foreach (first[c]) begin
+      frame_set_t f;
+      while (!psr_mode) wait_frame();
+      f = full_screen_frame(index + 1);
+      f.rect_count = 2;
+      case (c)
+        0: begin
+          f.rect_count = 1;
+          f.rects[0] = rect(6, 2);
+        end
+        1: begin
+          f.rects[0] = rect(5, 3);
+          f.rects[1] = rect(6, 4);
+        end
+        2: begin
+          f.rects[0] = rect(5, 3);
+          f.rects[1] = rect(1, 6);
+        end
+        3: begin
+          f.rects[0] = rect(7, 0);
+          f.rects[1] = rect(2, 2);
+        end
+        4: begin
+          f.rect_count = 1;
+          f.rects[0] = rect(3, 100);
+        end
+        5: begin
+          f.rects[0] = rect(4100, 3);
+          f.rects[1] = rect(2, 5000);
+        end
+        6: begin
+          f.rect_count = 1;
+          f.rects[0] = rect(20, 30);
+        end
+        default: begin
+          f.rect_count = 1;
+          f.rects[0] = rect(30, 20);
+        end
+      endcase
+      index = queue_frame(f);
+      while (frame_kind != KIND_SU) wait_frame();
+      $display("inverted_band: lines %0d to %0d%s give band %0d to %0d", f.rects[0].top, f.rects[0].bottom,
+               (f.rect_count > 1) ? $sformatf(" and %0d to %0d", f.rects[1].top, f.rects[1].bottom) : "", band_first, band_last);
+      if (band_first != first[c] || band_last != last[c])
+        fail($sformatf("inverted_band: the model gives band %0d to %0d, expected %0d to %0d", band_first, band_last, first[c], last[c]));
+      wait_frame();
+    end
+  endtask
+
+  // ring slots written, or their phase bit taken back, while their read is in flight
+  task automatic run_ring_race();
+    int slot;
+    int lap_slot;
+    int reads;
+    latency_min = 30;
+    latency_max = 30;
+    init_run(SMALL_TIMING);
+    queue_event(SOURCE_RING_ERROR, 40, 0);
+    boot(full_screen_frame(1));
+    void'(ring_push(raw_packet(8'h7f)));
+    wait_ring_idle();
+    wait_core(300);
+
+    // written after the reader asked for it empty, executed from that beat
+    ring_late_slot = ring_pushed;
+    slot = ring_push(event_packet(SOURCE_RING_ERROR, 90, 0));
+    while (ring_late_slot >= 0) @(posedge core_clk);
+    reads = ring_reads[slot];
+    wait_slot(slot);
+    wait_core(9);
+    if (ring_reads[slot] != reads) fail($sformatf("ring_race: slot written under its read was read %0d more times", ring_reads[slot] - reads));
+    expect_outputs(0, slot_edge[slot] + 6, shown(1, 40, SOURCE_RING_ERROR), "ring_race: slot written under its read");
+    expect_outputs(0, slot_edge[slot] + 7, shown(1, 90, SOURCE_RING_ERROR), "ring_race: slot written under its read");
+
+    // only the phase bit of a reused slot reaches the read, so the packet of the lap before runs
+    lap_slot = ring_pushed;
+    void'(ring_push(event_packet(SOURCE_RING_ERROR, 77, 0)));
+    while (ring_pushed % ring_slots != lap_slot % ring_slots) void'(ring_push(raw_packet(OPCODE_NOP)));
+    wait_ring_idle();
+    wait_core(300);
+    ring_late_slot = ring_pushed;
+    ring_late_stale = 1;
+    slot = ring_push(event_packet(SOURCE_RING_ERROR, 99, 0));
+    wait_slot(slot);
+    wait_core(9);
+    expect_outputs(0, slot_edge[slot] + 7, shown(1, 77, SOURCE_RING_ERROR), "ring_race: phase bit ahead of the packet");
+    wait_ring_idle();
+    wait_core(300);
+    if (evt_host_prio !== 8'd77) fail($sformatf("ring_race: host prio %0d after the stale slot, expected 77", evt_host_prio));
+
+    // the phase bit taken back under the read, so the slot is empty and read again 256 cycles later. The slot is
+    // written just after an empty beat, so that no read of it is in flight when it becomes valid.
+    begin
+      longint beat;
+      beat = ring_last_beat;
+      while (ring_last_beat == beat) @(posedge core_clk);
+    end
+    ring_withdraw_slot = ring_pushed;
+    slot = ring_push(event_packet(SOURCE_RING_ERROR, 60, 0));
+    while (ring_withdraw_slot >= 0) @(posedge core_clk);
+    wait_core(100);
+    write_beat(ring_base + 40'(32 * (slot % ring_slots)),
+               with_phase(event_packet(SOURCE_RING_ERROR, 60, 0), ((slot / ring_slots) % 2) == 0));
+    wait_slot(slot);
+    wait_core(9);
+    $display("ring_race: withdrawn slot executed %0.1f ns after the read it was withdrawn under", slot_time[slot] - withdraw_time);
+    if (ring_reads[slot] != withdraw_reads + 1)
+      fail($sformatf("ring_race: withdrawn slot executed on the %0d-th read after it, expected the next", ring_reads[slot] - withdraw_reads));
+    if (slot_time[slot] - withdraw_time < core_cycles(256 + latency_min))
+      fail($sformatf("ring_race: withdrawn slot executed %0.1f ns after its first read", slot_time[slot] - withdraw_time));
+    expect_outputs(0, slot_edge[slot] + 7, shown(1, 60, SOURCE_RING_ERROR), "ring_race: withdrawn slot");
+    wait_frame();
+  endtask
+
+  function automatic void ring_locate(logic [39:0] base, int size_log2);
+    ring_base = base;
+    ring_size_log2 = size_log2;
+    ring_slots = 1 << size_log2;
+    ring_clear();
+    refill_index = queue_after_core_reset();
+  endfunction
+
+  // a core reset that moves the ring, right after core_rst_n falls or just before it rises
+  task automatic ring_move(logic [39:0] base, int size_log2, bit late);
+    arready_block = 1;
+    @(posedge core_clk);
+    #0.3;
+    core_rst_n = 0;
+    #0.001;
+    if (axi_arvalid !== 1'b0 || axi_rready !== 1'b0) fail("ring_location: ARVALID or RREADY still high in the cycle in which core_rst_n fell");
+    core_reset_model();
+    if (!late) ring_locate(base, size_log2);
+    fork
+      begin
+        repeat (20) @(posedge core_clk);
+        if (late) ring_locate(base, size_log2);
+        @(posedge core_clk);
+        #0.4;
+        arready_block = 0;
+        core_rst_n = 1;
+        event_check_from = after_cycles($realtime, ROUTER_CYCLES + 3);
+        pixel_events_lost_until = after_cycles($realtime, 20);
+      end
+      begin
+        while ($realtime < dark_from) @(posedge core_clk);
+        go_dark();
+      end
+    join
+  endtask
+
+  task automatic run_ring_location();
+    int index;
+    logic [39:0] bases [4] = '{40'h00_3456_7000, 40'h00_0000_1000, 40'h0a_bcde_f000, RING_BASE};
+    int sizes [4] = '{2, 0, 9, RING_SIZE_LOG2};
+    latency_min = 10;
+    latency_max = 40;
+    init_run(SMALL_TIMING);
+    boot(full_screen_frame(1));
+    index = 1;
+    foreach (sizes[trial]) begin
+      string what;
+      what = $sformatf("ring_location: %0d slots at %h", 1 << sizes[trial], bases[trial]);
+      wait_line(2);
+      ring_move(bases[trial], sizes[trial], trial % 2);
+      index = refill_index;
+      while (!slot_time.exists(0)) @(posedge core_clk);
+      wait_core(150);
+      resume_link();
+      expect_event(1, SOURCE_TIMING, 200, what);
+      event_resolve(SOURCE_TIMING, 1);
+      expect_video(what);
+      wait_shown(index);
+      for (int n = 0; n < 3; n++) begin
+        if (sizes[trial] > 7) repeat (140) void'(ring_push(raw_packet(OPCODE_NOP)));
+        index = queue_frame(full_screen_frame(index + 1));
+        wait_shown(index);
+      end
+      $display("%s: %0d slots executed", what, ring_executed);
+      queue_event_clear(16'(1 << SOURCE_TIMING));
+    end
+    wait_frame();
+  endtask
+
+  // malformed packets behind a pending flip raise the ring error as they are read
+  task automatic run_pending_malformed();
+    int index;
+    logic [255:0] packets [6];
+    latency_min = 20;
+    latency_max = 40;
+    init_run(SMALL_TIMING);
+    queue_event(SOURCE_RING_ERROR, 150, 0);
+    boot(full_screen_frame(1));
+    index = queue_frame(full_screen_frame(2));
+    wait_shown(index);
+    packets[0] = raw_packet(8'h7f);
+    packets[1] = plane_packet(PLANES, plane(1, PLANE_AREA, 256, 0, 0, 4, 4, 255));
+    packets[2] = event_packet(SOURCES, 50, 0);
+    packets[3] = damage_packet(0, rect(0, 1));
+    packets[4] = raw_packet(OPCODE_DAMAGE, 5);
+    packets[5] = raw_packet(8'h07);
+    for (int round = 0; round < 2; round++) begin
+      int slots [$];
+      int next;
+      wait_frame();
+      index = queue_frame(full_screen_frame(index + 1));
+      wait_executed(index);
+      for (int i = 3 * round; i < 3 * round + 3; i++) begin
+        slots.push_back(ring_push(packets[i]));
+        void'(ring_push(event_clear_packet(16'(1 << SOURCE_RING_ERROR))));
+      end
+      next = queue_frame(full_screen_frame(index + 1));
+      foreach (slots[i]) begin
+        string what;
+        what = $sformatf("pending_malformed: opcode %0d byte 2 %0d", packets[3 * round + i][7:0], packets[3 * round + i][23:16]);
+        wait_slot(slots[i]);
+        if (pending_config != index) fail($sformatf("%s: read after the pending flip was taken", what));
+        wait_core(9);
+        expect_outputs(0, slot_edge[slots[i]] + 6, shown(0, 0, 0), what);
+        expect_outputs(0, slot_edge[slots[i]] + 7, shown(1, 150, SOURCE_RING_ERROR), what);
+      end
+      wait_shown(next);
+      index = next;
+    end
+    wait_frame();
+  endtask
+
+  // A burst answered by one beat with rlast counts as returned at that beat, and its missing beat would lie past
+  // the plane's width, so that frame is whole. Where later bursts land after such a burst is not specified, so a
+  // core reset follows before the next frame is shown.
+  task automatic run_short_burst();
+    frame_set_t f;
+    int index;
+    latency_min = 20;
+    latency_max = 100;
+    init_run(SMALL_TIMING);
+    queue_event(SOURCE_TIMING, 250, 1);
+    f = full_screen_frame(1);
+    f.planes[1] = plane(1, plane_base(1, 1), stride_for(72), 40, 1, 72, 5, 160);
+    f.planes[2] = plane(1, plane_base(1, 2), stride_for(72), 17, 2, 72, 4, 255);
+    boot(f);
+    index = 1;
+    for (int round = 0; round < 2; round++) begin
+      for (int k = 1; k < PLANES; k++)
+        short_burst[plane_address(f.planes[k], int'(f.planes[k].x) + 64, int'(f.planes[k].y + f.planes[k].height) - 1)] = 1;
+      f = with_primary(f, index + 1);
+      index = queue_frame(f);
+      wait_shown(index);
+      wait_line(timing.vactive);
+      if (short_burst.size() != 0) fail($sformatf("short_burst: %0d bursts to be cut short were not requested", short_burst.size()));
+      short_burst.delete();
+
+      core_reset_pulse(30, 0, 0.4, 1);
+      index = refill_index;
+      while (!slot_time.exists(0)) @(posedge core_clk);
+      wait_core(150);
+      resume_link();
+      expect_event(1, SOURCE_TIMING, 200, "short_burst");
+      event_resolve(SOURCE_TIMING, 1);
+      expect_video("short_burst");
+      wait_shown(index);
+      queue_event_clear(16'(1 << SOURCE_TIMING));
+      f = configs[index];
+      f.planes[1] = plane(1, plane_base(index, 1), stride_for(72), 40, 1, 72, 5, 160);
+      f.planes[2] = plane(1, plane_base(index, 2), stride_for(72), 17, 2, 72, 4, 255);
+    end
+    wait_frame();
+  endtask
+
   // every piece of bench state back to its value at the start of simulation
   function automatic void bench_defaults();
     clear_image();
@@ -2843,6 +3984,42 @@ module multihull_dpc_tb;
     hold_reported = 0;
     abandon_until = 0;
     refill_index = 0;
+    link_drop = 0;
+
+    // directed traffic and ring location
+    ring_base = RING_BASE;
+    ring_size_log2 = RING_SIZE_LOG2;
+    ring_slots = RING_SLOTS;
+    ar_accepted = 0;
+    extra_beats.delete();
+    extra_on_bus = 0;
+    extra_shown = 0;
+    extra_accepted = 0;
+    extra_longest_wait = 0;
+    beat_policy = 0;
+    last_beat_id = 0;
+    beats_held = 0;
+    error_next_plane = 0;
+    error_edge = -1;
+    short_burst.delete();
+    pair_slot = -1;
+    pair_stage = 0;
+    pair_ring_edge = -1;
+    pair_error_edge = -1;
+    ring_late_slot = -1;
+    ring_late_stale = 0;
+    ring_late_written = 0;
+    ring_withdraw_slot = -1;
+    withdraw_reads = 0;
+    withdraw_time = 0;
+    ring_reads.delete();
+    slot_edge.delete();
+    record_grants = 0;
+    grant_id.delete();
+    grant_cycle.delete();
+    ring_beat_cycle.delete();
+    trace_read = 0;
+    read_trace.delete();
   endfunction
 
   // watchdog and run selection
@@ -2874,26 +4051,60 @@ module multihull_dpc_tb;
     $finish;
   endtask
 
+  // Each test runs in a process of its own, because Verilator builds one coroutine for each process and
+  // the C++ compiler's time grows much faster than the length of a coroutine.
+  string running_test;
+  event test_start;
+  event test_end;
+
+  always @(test_start) if (running_test == "workload") begin run_workload(); -> test_end; end
+  always @(test_start) if (running_test == "planes") begin run_planes(); -> test_end; end
+  always @(test_start) if (running_test == "vrr") begin run_vrr(); -> test_end; end
+  always @(test_start) if (running_test == "flip_request") begin run_flip_request(); -> test_end; end
+  always @(test_start) if (running_test == "flip_vblank") begin run_flip_vblank(); -> test_end; end
+  always @(test_start) if (running_test == "self_refresh") begin run_self_refresh(); -> test_end; end
+  always @(test_start) if (running_test == "underflow") begin run_underflow(); -> test_end; end
+  always @(test_start) if (running_test == "events") begin run_events(); -> test_end; end
+  always @(test_start) if (running_test == "resets") begin run_resets(); -> test_end; end
+  always @(test_start) if (running_test == "tall") begin run_tall(); -> test_end; end
+  always @(test_start) if (running_test == "narrow") begin run_narrow(); -> test_end; end
+  always @(test_start) if (running_test == "reset_phase") begin run_reset_phase(); -> test_end; end
+  always @(test_start) if (running_test == "late_clear") begin run_late_clear(); -> test_end; end
+  always @(test_start) if (running_test == "late_frame") begin run_late_frame(); -> test_end; end
+  always @(test_start) if (running_test == "psr_underflow") begin run_psr_underflow(); -> test_end; end
+  always @(test_start) if (running_test == "restart") begin run_restart(); -> test_end; end
+  always @(test_start) if (running_test == "arbiter") begin run_arbiter(); -> test_end; end
+  always @(test_start) if (running_test == "rready") begin run_rready(); -> test_end; end
+  always @(test_start) if (running_test == "rready_turns") begin run_rready_turns(); -> test_end; end
+  always @(test_start) if (running_test == "short_burst") begin run_short_burst(); -> test_end; end
+  always @(test_start) if (running_test == "unknown_id") begin run_unknown_id(); -> test_end; end
+  always @(test_start) if (running_test == "event_edges") begin run_event_edges(); -> test_end; end
+  always @(test_start) if (running_test == "overlap") begin run_overlap(); -> test_end; end
+  always @(test_start) if (running_test == "psr_reset") begin run_psr_reset(); -> test_end; end
+  always @(test_start) if (running_test == "link_drop") begin run_link_drop(); -> test_end; end
+  always @(test_start) if (running_test == "psr_late_flip") begin run_psr_late_flip(); -> test_end; end
+  always @(test_start) if (running_test == "inverted_band") begin run_inverted_band(); -> test_end; end
+  always @(test_start) if (running_test == "ring_race") begin run_ring_race(); -> test_end; end
+  always @(test_start) if (running_test == "ring_location") begin run_ring_location(); -> test_end; end
+  always @(test_start) if (running_test == "pending_malformed") begin run_pending_malformed(); -> test_end; end
+  always @(test_start) if (running_test == "unknown_error") begin run_unknown_error(); -> test_end; end
+
   task automatic run_test(string name);
-    case (name)
-      "workload": run_workload();
-      "planes": run_planes();
-      "vrr": run_vrr();
-      "flip_request": run_flip_request();
-      "flip_vblank": run_flip_vblank();
-      "self_refresh": run_self_refresh();
-      "underflow": run_underflow();
-      "events": run_events();
-      "resets": run_resets();
-      "tall": run_tall();
-      "narrow": run_narrow();
-      "reset_phase": run_reset_phase();
-      "late_clear": run_late_clear();
-      "late_frame": run_late_frame();
-      "psr_underflow": run_psr_underflow();
-      "restart": run_restart();
-      default: fail($sformatf("unknown test %s", name));
-    endcase
+    string known [] = '{"workload", "planes", "vrr", "flip_request", "flip_vblank", "self_refresh", "underflow", "events",
+                        "resets", "tall", "narrow", "reset_phase", "late_clear", "late_frame", "psr_underflow", "restart",
+                        "arbiter", "rready", "unknown_id", "event_edges", "overlap", "psr_reset", "link_drop", "psr_late_flip",
+                        "inverted_band", "ring_race", "ring_location", "pending_malformed", "unknown_error", "rready_turns",
+                        "short_burst"};
+    bit found;
+    found = 0;
+    foreach (known[i]) if (known[i] == name) found = 1;
+    if (!found) begin
+      fail($sformatf("unknown test %s", name));
+      return;
+    end
+    running_test = name;
+    -> test_start;
+    @(test_end);
   endtask
 
   // Both resets are held while the clocks run on to a multiple of their common period, so that the next

@@ -191,19 +191,17 @@ scan shift through all 40 chains.
 - One mutant survives: a fetcher's staging `last` bit stuck at 0 in slot 0.
   No legal AXI sequence can show it, because slot 0 only ever holds the first
   beat of a two-beat burst (run record Closure of the sign-off misses).
-- The reference model's damage band differs from the RTL for an inverted
-  band (the RTL takes the whole screen); no test reaches that case. The
-  outcome of a pixel reset during a take rests on reading the RTL only.
+- The outcome of a pixel reset during a take rests on reading the RTL only.
 - A read beat for an ID that the block issued but has nothing outstanding
   on (an AXI violation by the fabric) stalls the read port, and a ring packet
   behind a blocked fetcher beat has no latency bound.
-- Several outcomes stated in the interface are not exercised by the
-  testbench: the read-port rotation order and two-cycle pacing, dropping of
-  unknown IDs, when `axi_rready` falls, a clear and an occurrence at one edge
-  at count 3, the exact four-edge event latency, overlapping resets, a pixel
-  reset in self-refresh, a link drop in mid-frame, self-refresh entry against
-  a late flip, inverted damage bands, a ring slot changing under its read, a
-  change of the ring location and a malformed packet while a flip is pending.
+- The interface states that the read-port rotation starts at fetcher 0 after a
+  core reset; no test can show it at the ports, because only the ring reader
+  can be waiting then.
+- With two planes' bursts in strict turn while the blend reads them, each
+  plane is at its write limit and `axi_rready` falls for single cycles (22 in
+  run `+test=rready_turns +seed=37`); the specification claimed none until
+  the test showed it, and now states the rule.
 - After a starvation of about 1.5 lines the rest of that frame is black,
   because the compositor gains only about 90 ns a line on the display and
   never gets ahead before the frame ends. The next frame is whole.
