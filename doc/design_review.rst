@@ -382,3 +382,104 @@ The review also recomputed the following and found no fault:
 - the panel timing at 120 and 48 Hz,
 - the damage band with no rectangle and with more than sixteen,
 - a set and a clear of one event in the same cycle.
+
+Review of the stray-beat change
+-------------------------------
+
+Release 1.2 drops and reports stray read beats. Before its RTL patch was
+written, the change and its planned implementation were reviewed against the
+requirements and the specification by working concrete cases through them
+cycle by cycle: a stray beat beside a live burst of another ID, at each
+requester, at the edge of a flush, at a full staging buffer, while
+``axi_rready`` is low and after a core reset. The gate depths below come from
+the read port synthesised alone with generic gates, and the buffer occupancy
+from a random simulation of the released read port. The planned
+implementation classified a beat in the capture register and masked it from
+the requesters there, and counted a burst from the read port's acceptance of
+its request.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 29
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - A beat that arrives after the read port accepts a request but before
+       the AR handshake was taken as live. With fetcher 1 idle, its request is
+       accepted at edge Q, ``axi_arready`` is held low for five cycles and a
+       beat of ID 1 with ``rlast`` low is accepted at Q + 2. The fetcher
+       stores it, then also the two real beats, so its buffer runs one word
+       ahead until the frame ends and no event is raised. The ring reader had
+       the same hole.
+     - medium
+     - A burst counts only from the edge after its AR handshake. The request
+       still offered on the address channel (``arvalid_q`` with its
+       ``arid_q``) is subtracted from its requester's count. No register is
+       added, because the classification moved one cycle earlier (E2).
+     - ``stray_handshake`` in the ECO's bench (run ``+test=tall,ring_race,ring_location,short_burst,stray_handshake,stray_stalled +seed=29``):
+       a beat of a fetcher's and of the ring reader's ID while its request
+       waits for ``axi_arready``, and one at the handshake edge itself.
+   * - E2
+     - The classification sat in series with the read port's worst paths.
+       As planned, the depth from the capture and entry registers grew from 9
+       to 20 levels to the buffer load enables and from 5 to 17 levels to
+       ``rsp_valid``, on paths that keep 22 to 25 ps of setup at SS in
+       release 1.1 (``entry_valid[0]`` into the fetchers' staging registers).
+     - high
+     - The beat is classified before it is captured, from ``axi_rid`` and
+       registers only, and a stray beat is captured with ID 15, which no
+       requester answers. The queue, the head and the requesters keep their
+       logic, and only the four ID capture registers and the AXI-error
+       register change. The added depth lies on the ``axi_rid`` input path,
+       which kept about 100 ps of setup at SS at the global route of run
+       route-10.
+     - ECO sign-off setup at SS on the ``axi_rid`` paths; ``+test=workload``
+       at 2.000 pixels a cycle on the patched copy.
+   * - E3
+     - Entry 1 was never valid while a beat sat in the capture register, so
+       in the planned classification the entry-1 term and a count above 2
+       could decide nothing, and their mutants would survive.
+     - low
+     - None needed after E2. Classified one cycle earlier, a beat can find
+       the capture register and both entries holding live beats ahead of it
+       (a full buffer draining one beat a cycle while ``axi_rready`` stays
+       high), so every term can decide the result.
+     - ``stray_stalled`` in the ECO's bench, with a stray beat accepted as the
+       fourth beat behind a full staging just before ``axi_rready`` falls;
+       the mutants drawn from the read port in the ECO's sign-off.
+   * - E4
+     - No test reached the new logic. The testbench's memory model sends beats
+       only from bursts that it holds, so it never sends a stray beat.
+     - medium
+     - Stray-beat tests and the reference model's AXI-error count are part of
+       the ECO's bench patch.
+     - The ECO's bench: ``stray_idle`` (each idle fetcher, the idle ring
+       reader, IDs 3, 7, 9 and 15, with and without error responses, and 150
+       strays during a fetch, 83 between the beats of a live burst),
+       ``stray_abandoned``, ``stray_stalled``, ``stray_reset`` (a beat from
+       the first cycle after release, accepted at edge 4),
+       ``stray_handshake``, ``stray_many`` (500 strays over five frames) and
+       ``unknown_id``, which now expects the occurrence.
+   * - E5
+     - The plan edited the released RTL in place, so ``make`` could no longer
+       rebuild release 1.1.
+     - medium
+     - The RTL and bench changes are patches in ``eco/``, applied by ``make``
+       to a copy in the build folder, with a sign-off configuration of their
+       own.
+     - ``make signoff`` rebuilds release 1.1 and then the ECO; the final DEF
+       and netlist of release 1.1 equal those of run route-9.
+
+The review also worked the following and found them sound: a stray beat of
+another ID before, between or after a live two-beat burst; an idle fetcher, a
+fetcher whose only bursts belong to an abandoned frame (its beats are live and
+dropped as stale, without an occurrence), an idle ring reader and the IDs that
+are never issued; a flush one edge before, at or after a stray beat; a stray
+beat behind a stalled head at a full staging buffer; a stray beat that is also
+an error response, and strays and errors at neighbouring edges against the
+occurrence count at 3 with a clear at the same edge; the first beat after a
+core reset; and the throughput of two pixels a cycle.

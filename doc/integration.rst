@@ -186,8 +186,9 @@ AXI port
      - registered, and falls when the staging of a fetcher is full, as when
        two bursts for one plane arrive back to back. The input buffer holds
        every beat accepted before it falls.
-   * - Error responses
-     - SLVERR and DECERR raise the AXI-error event
+   * - Error responses and stray beats
+     - SLVERR, DECERR and stray beats raise the AXI-error event, and stray
+       beats are dropped
 
 To keep two pixels a cycle at 500 cycles of latency the fabric should accept
 about 63 outstanding bursts for each full-screen plane (1,000 pixels in
@@ -195,6 +196,27 @@ flight), or about 125 for the two full-screen planes, and up to 16 more for a
 cursor line of 256 pixels. With fewer, the fabric holds requests back through
 ``axi_arready`` and the blend runs below two pixels a cycle while the fetchers
 wait for returns.
+
+Stray beats
+~~~~~~~~~~~
+
+A stray beat is a read beat on an ID whose requester has no burst outstanding,
+or on an ID that the block never issues. It is accepted and dropped without
+reaching the requester, and it adds one occurrence of the AXI-error event
+(source 7). Multihull-DPC interface, section AXI read master, gives the rules
+and edges. A fabric fault of this kind therefore reaches neither the picture
+nor the read port, and software sees it as an AXI error that it cannot tell
+from an SLVERR or DECERR response. A beat returned no later than the AR
+handshake of its request is stray too, unless an earlier burst of its ID is
+still outstanding. An extra beat on an ID with a burst outstanding cannot be
+told from that burst's data and is taken as data. The ports and their
+budgets are the same as in release 1.1.
+
+Release 1.1 differs. There a stray beat was handed to its requester as data.
+A fetcher with room in its staging took it at once. Otherwise it stalled the
+read port, and with it the returns of every requester, until its requester
+could take it. A beat of an ID that the block never issues was dropped without
+an occurrence.
 
 Port budgets
 ------------
@@ -238,7 +260,8 @@ chip's capturing registers.
 
 Ports are budgeted with a ``BUFx4_ASAP7_75t_R`` driver and a 10 fF load. The
 AXI, video and event outputs come from registers, and the AXI and video inputs
-go straight to registers.
+go straight to registers. In release 1.2 ``axi_rid`` passes the stray-beat
+check on its way, inside the same 350 ps.
 
 Power
 -----

@@ -9,7 +9,8 @@ Ports
 -----
 
 Every AXI, video and event output is driven from a register, and every AXI and
-video input goes straight to a register. ``axi_arvalid`` and ``axi_rready`` are
+video input goes straight to a register, except ``axi_rid``, which passes the
+stray-beat check (a few gates) on its way to its register. ``axi_arvalid`` and ``axi_rready`` are
 gated after their register with the ``core_rst_n`` pin, and ``vid_de`` with
 the ``pix_rst_n`` pin, so they fall in the cycle in which the reset is
 asserted.
@@ -165,23 +166,85 @@ accepted at the core edge at which ``axi_rvalid`` and ``axi_rready`` are both
 high, and the block accepts every beat that arrives while ``axi_rready`` is
 high. Accepted beats of all IDs wait in one queue in arrival order, and each is
 handed to the requester that its ``rid`` names. A fetcher counts a burst as
-returned at its ``rlast`` beat, and the ring reader ignores ``rlast``. A beat
-with an ID that the block never issues is accepted and dropped. When the beat
-at the head of the queue is for a fetcher whose staging already holds two
-beats, the beats of every ID wait behind it and ``axi_rready`` falls at the
-next core edge. ``axi_rready`` is registered, and the two-entry input buffer
-holds every beat accepted before it falls.
+returned at its ``rlast`` beat, and the ring reader ignores ``rlast``. When
+the beat at the head of the queue is for a fetcher whose staging already holds
+two beats, the beats of every ID wait behind it and ``axi_rready`` falls at
+the next core edge. ``axi_rready`` is registered, and the two-entry input
+buffer holds every beat accepted before it falls.
 
 A beat with ``rresp`` of SLVERR or DECERR adds one occurrence of the AXI-error
-event at the second core edge after it is accepted, whatever its ID, and also
-when it belongs to an abandoned frame. A fetcher uses the beat's data as it
-is. A ring slot with an error response is not executed and is read again like
-an empty slot.
+event (source 7) at the second core edge after it is accepted, whatever its
+ID, and also when it belongs to an abandoned frame. A stray beat (below) adds
+one at the same edge, and a stray beat with an error response adds one, not
+two. The block accepts at most one beat at a core edge, so the read channel
+never adds two occurrences at one edge. A fetcher uses the data of a live beat
+with an error response as it is. A ring slot with an error response is not
+executed and is read again like an empty slot.
 
 A fetcher keeps at most 96 bursts of the current frame outstanding (its buffer
 space), and up to 128 in all while bursts of an abandoned frame are still
 returning. The ring reader keeps one. There is no limit on the read latency.
 The design keeps two pixels a cycle with latencies up to 500 core cycles.
+
+Stray beats
+~~~~~~~~~~~
+
+A beat is live when a burst of its ID is outstanding, and otherwise it is
+stray. A burst is outstanding from the core edge after its AR handshake, which
+is the first edge at which AXI allows its data, until its last beat is
+accepted. The last beat of a fetcher's burst is its ``rlast`` beat, and the
+single beat of a ring read is its last whatever its ``rlast``. Counting from
+the last core reset, a beat accepted at core edge *E* is therefore live when
+more requests of its ID completed the AR handshake before *E* than live last
+beats of that ID were accepted before *E*. Bursts of an abandoned frame (after
+a composition flush or a pixel reset) stay outstanding until their last beat,
+so their beats are live. They are dropped by the fetcher and add no occurrence
+unless they carry an error response. A beat of an ID that the block never
+issues (3 to 7 and 9 to 15 at ``PLANES`` = 3) is always stray.
+
+A stray beat is accepted and dropped. No requester sees it, so the state of
+every fetcher and of the ring reader is unchanged, and it adds one occurrence
+of the AXI-error event at the second core edge after it is accepted. It never
+makes ``axi_rready`` fall, and the display pipe keeps running through any
+number of stray beats.
+
+.. list-table:: Read beats that break AXI
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - Stray beat while ``axi_rready`` is high
+     - The beat is accepted at that edge and dropped, and the occurrence is
+       added at the second core edge after it.
+   * - Stray beat with ``rresp`` of SLVERR or DECERR
+     - One occurrence, at the same edge as for any stray beat.
+   * - Stray beat offered while ``axi_rready`` is low
+     - The beat is not accepted until ``axi_rready`` is high, and it is judged
+       at the edge at which it is accepted. If a burst of its ID is
+       outstanding at that edge, because a request has completed the AR
+       handshake meanwhile, the beat is live and is taken as that burst's
+       data.
+   * - Stray beat behind a stalled head
+     - The beat is accepted and queued like any other while ``axi_rready`` is
+       still high. When it reaches the head it leaves in its first cycle
+       there, without stalling, and the beats behind it go on. Its occurrence
+       is added at the second core edge after it was accepted, not when it
+       leaves.
+   * - Beat offered in the first cycle after ``core_rst_n`` is released
+     - ``axi_rready`` is low, so the beat is not accepted. Counting as edge 1
+       the first core edge that samples ``core_rst_n`` high, ``axi_rready``
+       rises at edge 3 and the beat is accepted at edge 4 at the earliest. No
+       burst is outstanding then, because the ring reader's first request
+       raises ``axi_arvalid`` at edge 5 and the planes are disabled, so the
+       beat is stray whatever its ID and its occurrence is added at edge 6. A
+       release too close to edge 1 for the synchroniser's setup time moves
+       each of these edges one later.
+   * - Beat accepted at or before the AR handshake of a request of its ID
+     - That request's burst is not yet outstanding, so the beat is stray
+       unless an earlier burst of its ID is outstanding.
+   * - Extra beat on an ID with a burst outstanding
+     - The block cannot tell it from that burst's data, and it is taken as
+       data.
 
 Command ring
 ------------
@@ -526,7 +589,7 @@ Events
      - a pair is due and the FIFO is empty
    * - 7
      - AXI error
-     - a read response is SLVERR or DECERR
+     - a read response is SLVERR or DECERR, or a stray beat is accepted
    * - 8
      - ring error
      - a slot has an unknown opcode or a field out of range

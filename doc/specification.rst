@@ -16,7 +16,10 @@ and ``pix_clk`` at 350 MHz, which are asynchronous to each other. With
 ``PLANES`` = 3 it contains 47,754 cells at synthesis and 16 SRAM macros.
 The RTL is frozen at the commit that brought the event occurrence counts
 (7f2292a). A later change of function is made as an ECO, with its RTL change
-as a patch, and the frozen RTL stays as it is. What
+as a patch, and the frozen RTL stays as it is. This specification describes
+release 1.2, an ECO of that kind on release 1.1 that drops and reports stray
+read beats (section Read returns). How release 1.1 differs is given in
+Multihull-DPC integration notes, section AXI port. What
 is seen at the ports and in the configuration sets is specified in
 Multihull-DPC interface and is not repeated here.
 
@@ -56,7 +59,7 @@ Units
      - Macros
      - Cells
    * - AXI read port: request arbiter, capture registers, input buffer,
-       return routing by ``axi_rid``
+       return routing by ``axi_rid``, stray-beat check
      - ``dpc_axi_read``
      - core
      -
@@ -327,6 +330,80 @@ lines of 2,880 pixels over six active lines, with two full-screen planes, the
      - 51,136
      - 25,568
      - 2.000
+
+Read returns
+------------
+
+The read port loads ``axi_rvalid``, ``axi_rid``, ``axi_rdata``, ``axi_rresp``
+and ``axi_rlast`` into its capture registers every cycle. A beat accepted at
+core edge *E* is held there in the cycle after *E* and is routed by its ID in
+that cycle. While the two-entry input buffer is empty the beat is offered to
+its requester at once (``rsp_valid``), and it is written into the buffer at
+*E* + 1 only if the requester does not take it. A head that its requester
+cannot take clears the rready register at the next edge, and the buffer holds
+the beats accepted until ``axi_rready`` has fallen.
+
+The beat is classified in the cycle that ends at *E*, from ``axi_rid`` and the
+state of that cycle, before it is captured. Each requester gives the read port
+its count of outstanding bursts, which rises at the edge at which the read
+port accepts a request (``req_valid`` and ``req_ready``) and is cleared by a
+core reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requester
+     - Count
+     - Falls at the edge at which
+   * - Plane fetcher
+     - ``pending``, saturated at 7
+     - its ``rlast`` beat is handed to the fetcher
+   * - Ring reader
+     - its ``rsp_ready`` register
+     - its beat is taken
+
+A fetcher keeps ``pending`` across a composition flush, so bursts of an
+abandoned frame count until they return. From the count of the requester that
+``axi_rid`` names, the read port subtracts the request of that requester still
+offered on the address channel (``arvalid_q`` with its ``arid_q``), and the
+live beats in the capture register and the input buffer that end one of its
+bursts (``rlast`` beats for a fetcher, every beat for the ring reader). The
+beat is live when the count is larger. Otherwise it is stray, as is every beat
+of an ID that the block never issues. At most four are subtracted, so the
+saturation changes no outcome.
+
+``arvalid_q`` rises at the edge at which the read port accepts the request and
+falls at the AR handshake, so a request is subtracted in every cycle that ends
+at an edge from the one after its acceptance up to its handshake. A beat
+accepted at those edges does not count the request's burst, and the first beat
+that does is accepted at the edge after the handshake, the earliest that AXI
+allows. A beat accepted at the edge of the acceptance itself finds the count
+not yet raised.
+
+A stray beat is captured with its ID replaced by 15, which the block never
+issues and no requester answers. While the buffer is empty, no requester sees
+it (``rsp_valid`` stays low) and it leaves at *E* + 1. In the buffer it leaves
+at the end of its first cycle at the head. A stray head never stalls and never
+clears the rready register, and no requester's state changes, so the display
+pipe runs on through any number of stray beats.
+
+The AXI-error register loads at *E* + 1 when the captured ID is 15 or
+``rresp[1]`` is set (SLVERR or DECERR), and the interrupt router counts the
+occurrence at *E* + 2. The register sees one beat an edge, so a beat that is
+both stray and an error response adds one occurrence, and two beats never add
+at one edge.
+
+After a core reset, count as edge 1 the first core edge that samples
+``core_rst_n`` high. The second flop of the reset synchroniser captures at
+edge 2, which ends the internal reset. The rready register is held at 0 in
+reset and loads 1 at edge 3, since the buffer is empty. ``axi_rready`` is
+therefore low until edge 3, although the pin gate opens at the release, and
+edge 4 is the first at which a beat can be accepted. The ring reader leaves
+reset with a wait count of 1, raises its request at edge 4 and is accepted by
+the read port at edge 5, and the planes stay disabled until the first flip. A
+beat accepted at edge 4 therefore finds every count at 0, is stray whatever
+its ID, and adds its occurrence at edge 6. A release too close to edge 1 for
+the synchroniser's setup time moves each of these edges one later.
 
 Blend cascade
 -------------

@@ -2,6 +2,10 @@ set placed $::env(RESULTS_DIR)/3_place.odb
 if {![file exists $placed]} {
   set placed $::env(RESULTS_DIR)/3_3_place_gp.odb
 }
+# an ECO's database has no placement stage of its own
+if {[info exists ::env(FLOORPLAN_DB)]} {
+  set placed $::env(FLOORPLAN_DB)
+}
 read_db $placed
 if {[info exists ::env(FLOORPLAN_CASE)]} {
   source $::env(FLOORPLAN_CASE)

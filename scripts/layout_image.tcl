@@ -10,6 +10,10 @@ gui::show {
   gui::set_display_controls "Nets/*" visible true
   gui::set_display_controls "Nets/Power" visible false
   gui::set_display_controls "Nets/Ground" visible false
+  # the supply mesh on M8 and M9 would cover the cells and macros
+  foreach layer {V7 M8 V8 M9} {
+    gui::set_display_controls "Layers/$layer" visible false
+  }
   gui::set_display_controls "Shape Types/*" visible true
   gui::set_display_controls "Misc/Instances/Blockages" visible true
   gui::set_display_controls "Misc/Scale bar" visible true
