@@ -252,9 +252,10 @@ checks-stray:
 	tclsh tests/scan_shift/run.tcl -kit $(KIT) $(STRAY_RESULTS)/6_final.odb $(BUILD_DIR)/scan_shift_stray || status=1; \
 	exit $$status
 
+# release 1.2's routed layout with routing on M1 to M4 alone, so that macros and channels show
 image-routed:
-	IMAGE_DB=$(RESULTS)/6_final.odb IMAGE_PNG=$(BUILD_DIR)/multihull_dpc/routed.png IMAGE_RESOLUTION=0.38 QT_QPA_PLATFORM=offscreen \
-		openroad -no_init -exit scripts/layout_image.tcl
+	IMAGE_DB=$(STRAY_RESULTS)/6_final.odb IMAGE_PNG=$(BUILD_DIR)/multihull_dpc/routed.png IMAGE_RESOLUTION=0.6 IMAGE_LOW_LAYERS=1 \
+		QT_QPA_PLATFORM=offscreen openroad -no_init -exit scripts/layout_image.tcl
 
 # full sign-off from the committed files, then the project's own checks, which run whatever the verdict
 signoff: views views-stray

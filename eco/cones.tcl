@@ -299,6 +299,13 @@ proc cones::build {net} {
   if {$cell eq "port" || [is_boundary $type(new,$cell)]} {
     utl::error ECO 3 "the database has no counterpart of $cell $pin, which bounds the new netlist's cone of $net"
   }
+
+  # a buffer shares its input's number, so it is not copied; repair buffers the copy where it needs to
+  if {[family $type(new,$cell)] eq "BUF"} {
+    set db_net [build [dict get $pins(new,$cell) A]]
+    dict set built $id $db_net
+    return $db_net
+  }
   set block [ord::get_db_block]
   set name "stray_eco_[llength $added]"
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster $type(new,$cell)] $name]

@@ -10,9 +10,12 @@ gui::show {
   gui::set_display_controls "Nets/*" visible true
   gui::set_display_controls "Nets/Power" visible false
   gui::set_display_controls "Nets/Ground" visible false
-  # the supply mesh on M8 and M9 would cover the cells and macros
-  foreach layer {V7 M8 V8 M9} {
-    gui::set_display_controls "Layers/$layer" visible false
+  # the supply mesh on M8 and M9 and the dense M5 to M7 routing would cover the macros and channels
+  if {[info exists ::env(IMAGE_LOW_LAYERS)]} {
+    foreach layer {V4 M5 V5 M6 V6 M7 V7 M8 V8 M9} {
+      gui::set_display_controls "Layers/$layer" visible false
+    }
+    gui::set_display_controls "Misc/Instances/*" visible false
   }
   gui::set_display_controls "Shape Types/*" visible true
   gui::set_display_controls "Misc/Instances/Blockages" visible true
