@@ -287,6 +287,7 @@ proc cones::build {net} {
     foreach old [dict get $old_by_number $id] {
       set db_net [db_net $old]
       if {$db_net ne "NULL"} {
+        set db_net [tap $db_net]
         dict set built $id $db_net
         return $db_net
       }
@@ -318,6 +319,44 @@ proc cones::build {net} {
       [$inst findITerm $input] connect [build $input_net]
     }
   }
+  return $output
+}
+
+# A copied cone reads a net of the database through a buffer placed at the net's driver, so that the
+# net itself takes one short branch more, whatever the distance to the cone. Without it, stray-5's
+# capture_id registers drove the cone across the block and 432 endpoints behind them missed setup at
+# SS by up to 295 ps, and its ports met logic without a buffer.
+proc cones::tap {net} {
+  variable taps
+  variable added
+  if {[dict exists $taps [$net getName]]} {
+    return [dict get $taps [$net getName]]
+  }
+  set block [ord::get_db_block]
+  set name "stray_eco_tap_[dict size $taps]"
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4f_ASAP7_75t_R] $name]
+  set output [odb::dbNet_create $block "${name}_net"]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $output
+  set place {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set place [[$iterm getInst] getLocation]
+    }
+  }
+  if {$place eq {}} {
+    # a port's net: the place of its first load, which release 1.1 put next to the pin
+    foreach iterm [$net getITerms] {
+      if {[$iterm getInst] ne $buffer} {
+        set place [[$iterm getInst] getLocation]
+        break
+      }
+    }
+  }
+  $buffer setLocation {*}$place
+  $buffer setPlacementStatus PLACED
+  lappend added $buffer
+  dict set taps [$net getName] $output
   return $output
 }
 

@@ -114,6 +114,7 @@ utl::report "ECO: [llength $roots] changed registers: [join $roots {, }]"
 # each changed register's data input takes a copy of its new cone
 set cones::old_by_number [cones::old_nets]
 set cones::built [dict create]
+set cones::taps [dict create]
 set cones::added {}
 set cones::removed {}
 set unloaded {}
@@ -136,9 +137,13 @@ cones::sweep $unloaded
 global_connect
 utl::report "ECO: [llength $cones::added] cells copied from the patched synthesis, [llength $cones::removed] cells removed"
 
-# new cells start at the mean place of the cells they connect to, then legalisation moves them alone
+# new cells start at the mean place of the cells they connect to, then legalisation moves them alone;
+# the taps stay at the nets that they read
 for {set pass 0} {$pass < 4} {incr pass} {
   foreach inst $cones::added {
+    if {[string match stray_eco_tap_* [$inst getName]]} {
+      continue
+    }
     set xs {}
     set ys {}
     foreach iterm [$inst getITerms] {

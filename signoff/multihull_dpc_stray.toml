@@ -21,15 +21,21 @@ gds = "$build/multihull_dpc/flow/results/asap7/multihull_dpc/stray/6_final.gds"
 [frozen]
 start = "$build/multihull_dpc/flow/results/asap7/multihull_dpc/base/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = []
-reason = "the gates removed are those that drove only the old data inputs of the changed registers"
+except = [
+  "_79787_", "_79788_", "hold10491", "hold10492", "hold10503", "hold10504", "hold10513", "hold10514",
+  "hold10751", "hold11239", "hold11249", "hold11258", "hold11292", "hold12366", "hold12381",
+  "hold12398", "hold8014", "hold8015", "hold8034", "hold8035", "hold8054", "hold8055", "hold8540",
+  "hold8541", "input399", "input400", "input401", "input402", "place5842",
+]
+reason = "the gates, input buffers and hold buffers removed drove only the old data inputs of the changed registers"
 
-# The ECO's own targets. The cones copied for the five changed registers held 84 cells when the copy
-# was tried on the placed database. The old data inputs of the four ID bits run from their ports
+# The ECO's own targets. The cones copied for the five changed registers hold 85 cells, and they
+# read 65 nets of the database, each through a buffer of its own at the net's driver; up to 50
+# delay and repair buffers come on top. The old data inputs of the four ID bits ran from their ports
 # through up to seven hold buffers, which go with them. Each changed net alone is routed again.
 [[goal]]
 figure = "cells_added"
-max = 130
+max = 200
 
 [[goal]]
 figure = "cells_removed"
