@@ -396,17 +396,26 @@ scan-shift``, which shifts a pattern through every chain of the final netlist.
 Status
 ------
 
-The block is signed off. The views come from run route-8, release 1.1,
-which a clean clone built with ``make signoff``, and whose sign-off gives
-SIGNOFF PASS (the README's Status names its commits). Run route-9 built the
-same release again from an empty folder with the one command ``make signoff``
-and gave the same routed layout, the same views' netlist and SIGNOFF PASS.
-Its sign-off meets setup and hold in both modes at every corner
-(+22.2 ps of setup at SS, +2.0 ps of hold at FF in both modes), finds no pin
-over the slew limit, and passes the IR drop, DRC, LVS and the equivalence
-with the RTL. The port registers lie within 29.7 ps (``core_clk``, AXI) and
-28.2 ps (``pix_clk``, video) of their clock's mean at SS, inside the 30 ps
-that the port budgets above assume, with under 2 ps to spare on ``core_clk``.
-The hold margin at FF is 2.0 ps, so a chip-level re-timing of the block with
-other parasitics may show small hold misses; the chip should allow for them. Release 1.0
-(run route-7) left 35 slew misses and the port registers 2 ps beyond 30 ps.
+Release 1.1 is signed off. Its views come from run route-8, and run route-10
+built it again from an empty folder with the same routed layout and SIGNOFF
+PASS (the README's Status names its commits). Its sign-off meets setup and
+hold in both modes at every corner (+22.2 ps of setup at SS, +2.0 ps of hold
+at FF in both modes), finds no pin over the slew limit, and passes the IR
+drop, DRC, LVS and the equivalence with the RTL. The port registers lie within
+29.7 ps (``core_clk``, AXI) and 28.2 ps (``pix_clk``, video) of their
+clock's mean at SS, inside the 30 ps that the port budgets above assume. The
+hold margin at FF is 2.0 ps, so a chip-level re-timing of the block with other
+parasitics may show small hold misses; the chip should allow for them.
+
+Release 1.2 (run stray-7) is not signed off. It changes the read port's
+behaviour for stray beats only (section Stray beats), and its ports, pins,
+outline, placement of every release 1.1 cell and clock tree are those of
+release 1.1. Its views, built from its own database by ``make views-stray``,
+carry a setup miss of 145.8 ps at SS on four paths from the read port's
+address registers into the ID capture registers, and one pin at 400.8 ps
+against the 320 ps slew limit, both inside the block. Hold is met in both
+modes at every corner (+6.9 ps at FF in the functional mode, +2.9 ps in the
+shift mode), and the port registers lie within 29.5 ps (``core_clk``) and
+28.2 ps (``pix_clk``) of their clock's mean at SS. The chip should integrate
+release 1.1 until release 1.2 is signed off. Release 1.0 (run route-7) left
+35 slew misses and the port registers 2 ps beyond 30 ps.

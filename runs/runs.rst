@@ -440,3 +440,99 @@ are in ps. A dash marks a figure the run did not produce.
      - 47,766 / 54,371
      - 51.7% / 55.7%
      - Closure of the sign-off misses
+   * - route-10
+     - 3
+     - sign-off from an empty folder (release 1.1 rebuilt, SIGNOFF PASS)
+     - +22.2 (+43.9 at global route)
+     - 0.0
+     - -
+     - +2.0 (func FF and scan_shift FF)
+     - 0
+     - 0
+     - 47,766 / 54,371
+     - 51.7% / 55.7%
+     - Release 1.2: the stray-beat ECO
+   * - stray-1
+     - 3
+     - stray-beat ECO on route-10, edit only (stopped before routing)
+     - -62.3 (extracted, new nets with pin loads)
+     - -166.2
+     - -
+     - +2.0 (FF)
+     - -
+     - -
+     - 48,114 / -
+     - -
+     - Release 1.2: the stray-beat ECO
+   * - stray-2
+     - 3
+     - stray-beat ECO, edit only (stopped before routing)
+     - -51.5 (as above)
+     - -133.6
+     - -
+     - +2.0 (FF)
+     - -
+     - -
+     - 48,114 / -
+     - -
+     - Release 1.2: the stray-beat ECO
+   * - stray-3
+     - 3
+     - stray-beat ECO, edit only (stopped before routing)
+     - -119.4 (as above)
+     - -307.9
+     - -
+     - +2.0 (FF)
+     - -
+     - -
+     - 48,114 / -
+     - -
+     - Release 1.2: the stray-beat ECO
+   * - stray-4
+     - 3
+     - stray-beat ECO routed and finished; sign-off stopped at a combinational loop
+     - +22.2 (extracted, new nets with pin loads)
+     - 0.0
+     - -
+     - +7.0 (FF, as above)
+     - -
+     - 0
+     - 48,114 / 54,480
+     - -
+     - Release 1.2: the stray-beat ECO
+   * - stray-5
+     - 3
+     - stray-beat ECO routed; sign-off failed (setup, slew, a port without a buffer)
+     - -294.8
+     - -17,285.3
+     - -
+     - +6.9 (FF)
+     - -
+     - 0
+     - 48,114 / 54,481
+     - -
+     - Release 1.2: the stray-beat ECO
+   * - stray-6
+     - 3
+     - second repair round on stray-5's routed database, stopped (RSZ-3006)
+     - -294.8 (before the round)
+     - -17,285.3
+     - -
+     - +6.9 (FF)
+     - -
+     - -
+     - 48,114 / -
+     - -
+     - Release 1.2: the stray-beat ECO
+   * - stray-7
+     - 3
+     - release 1.2: stray-beat ECO with taps, routed and signed off (SIGNOFF FAIL: setup at SS, one slew pin)
+     - -145.8
+     - -544.9
+     - -
+     - +6.9 (func FF), +2.9 (scan_shift)
+     - -
+     - 0
+     - 48,114 / 54,515
+     - 51.7% / 55.8%
+     - Release 1.2: the stray-beat ECO

@@ -51,10 +51,6 @@ max = 300
 
 # mutants are drawn from the units that the patch changes
 [[mutants.keep]]
-module = "dpc_sync"
-reason = "unchanged by the ECO; its mutants run in release 1.1's sign-off"
-
-[[mutants.keep]]
 module = "dpc_reset_sync"
 reason = "unchanged by the ECO; its mutants run in release 1.1's sign-off"
 
@@ -68,10 +64,6 @@ reason = "unchanged by the ECO; its mutants run in release 1.1's sign-off"
 
 [[mutants.keep]]
 module = "dpc_clock_gate"
-reason = "unchanged by the ECO; its mutants run in release 1.1's sign-off"
-
-[[mutants.keep]]
-module = "dpc_sram_*"
 reason = "unchanged by the ECO; its mutants run in release 1.1's sign-off"
 
 [[mutants.keep]]

@@ -13,86 +13,117 @@ clock and 16 SRAM macros (`PLANES` = 3).
 
 ![Routed layout](runs/routed.png)
 
-The picture is the routed layout of run `route-8` (the plane buffers under
-the AXI strip in the north, the partial-frame buffer in the south-east, the
-pixel FIFO on the east edge).
+The picture is release 1.2's routed layout (run `stray-7`) with the routing
+on M1 to M4 alone, so that the macros and their channels show: the nine
+plane-buffer macros under the AXI strip in the north, the six partial-frame
+buffer macros in the south-east and the pixel FIFO on the east edge. The M5
+to M7 routing and the M8 and M9 supply mesh are hidden.
 
 ## Status
 
-The block is **signed off**: release 1.1 (tag `v1.1`, commit 86da1a1) is run
-`route-8`, and `make signoff` on that commit gives **SIGNOFF PASS** (28
-checks pass; `lock`, `frozen`, `antenna`, `rebuilt`, `levels` and `faults`
-have nothing to judge, `lock` because the lock folder is present only in
-CI), and the own checks pass. The RTL is frozen (commit 7f2292a).
+Two releases stand in this repository. Release 1.1 is the frozen design,
+and release 1.2 adds one functional change to it as an ECO on its routed
+database.
 
-A clean clone of the repository built `route-8` with `make signoff`:
-synthesis to placement at commit eb718aa on eight threads, the clock tree at
-64e80ee and the route stage at 1a6104f on 14 threads (each restart after a
-stop in the route gate; the stamps showed every earlier stage unchanged).
-Its first whole sign-off, on 1a6104f, passed every design check and failed
-only on the project's records: `electrical` found nothing under its pending
-row, and `record` found the setup slack moved by more than 20 ps from
-`route-7`'s. Those rows were removed and the record renewed from the run
-(commits ebc09bf and 86da1a1), and `make signoff` in the same clone on
-86da1a1 then ran the sign-off and the own checks again on the same database
-and gave SIGNOFF PASS.
+| Release | What it is | Commit | Run | Sign-off |
+|---|---|---|---|---|
+| 1.0 | first routed release | 929c7a4 | `route-7` | open: 35 slew misses, port registers 2 ps beyond 30 ps |
+| 1.1 | frozen RTL (commit 7f2292a), frozen flow | 86da1a1 | `route-8`, rebuilt as `route-10` | **SIGNOFF PASS** |
+| 1.2 | release 1.1 with stray read beats dropped and reported | this commit | `stray-7` | **not signed off**: setup at SS -145.8 ps on 4 endpoints, one pin over the slew limit |
 
-Run `route-9` then built commit 7207ae4 (86da1a1 with documents changed only)
-from a fresh clone and an empty build folder, with one command,
-`make signoff NUM_CORES=14`, in 3 h 20 min (with ECO runs sharing the
-machine for part of it). It reproduced `route-8` exactly:
-the same synthesised netlist, placement and clock-tree databases, the same
-routed DEF and final netlist, the same counts of routing violations in every
-pass of detailed routing, and a sign-off report whose figures all equal
-`route-8`'s (the bench's run time aside). It gave **SIGNOFF PASS** (28 checks pass, the same six with
-nothing to judge), and every own check passed.
+Release 1.1 is **signed off**. Run `route-10` built it again from an empty
+build folder with `make final NUM_CORES=14` at commit 7ee7cde (1 h 29 min), and its routing passed the same violation
+counts as `route-8` and `route-9` (22,178, 3,488, 2,184, 105, 5, 1, 1, 0).
+Its sign-off (the bench and configuration of commit d084a14) gave **SIGNOFF PASS**
+with 29 checks passing, `lock` among them, and `frozen`, `antenna`,
+`rebuilt`, `levels` and `faults` with nothing to judge. Every figure equals
+`route-8`'s, and every own check passed: no removed cell from the synthesised
+netlist to the final database, `check_floorplan: passed`, SLVT 11.6% of 54,371
+instances, `RESET XCHECK PASS` and `SCAN SHIFT PASS` (40 chains). The
+sums of its final DEF and netlist are `779f742c32e98fc7` and
+`5d3948d3712dd628` (first 16 hex digits of SHA-256); those of `route-9` were
+not kept, so the comparison rests on the violation counts and the sign-off
+figures.
 
-On `route-8`, setup and hold are met in both modes at all three corners
-(+22.2 ps of setup at SS, +2.0 ps of hold at FF), no pin exceeds the 320 ps
-slew limit (worst 293.3 ps), and the port registers lie within 29.7 ps
-(`core_clk`) and 28.2 ps (`pix_clk`) of their clock's mean at SS, against the
-specification's 30 ps. The own checks (removed cells, floorplan and scan
-targets, Vt count, four-state reset, scan shift through all 40 chains)
-pass. The one row left in `signoff/pending` is `size_limit`, a note on the
-locked cell limit, which the size check passes.
+Release 1.2 is **not signed off**. It is release 1.1 with one functional
+change: a read beat whose ID has no burst outstanding at its requester, or
+an ID that the block never issues, is accepted and dropped and adds an
+occurrence of the AXI-error event, where release 1.1 stalled the read port or
+took the beat as data (integration notes, section Stray beats). The RTL and
+bench changes are patches in `eco/`, applied by `make` to a copy in the build
+folder, and the frozen RTL, constraints and flow scripts are unchanged, so
+`make` still builds release 1.1 first. `eco/edit.tcl` synthesises nothing
+itself: it copies into release 1.1's routed database the cones of the five
+registers that the patch changes (the four ID capture registers and the
+AXI-error register), taken from the patched copy's synthesis with the frozen
+settings, removes the gates that then drive nothing, places the new cells
+with every other cell locked and routes again only the nets that changed.
+Run `stray-7` did this in about 50 minutes on 14 threads (edit 4 minutes,
+routing 37 with one DRT-1231 restart, final stage and GDS 8).
 
-Release 1.0 (tag `v1.0`, commit 929c7a4) is run `route-7`, which left
-`electrical` open (35 slew misses) and the port registers 2 ps beyond 30 ps;
-its records stay in the run record.
+Its sign-off (`signoff/multihull_dpc_stray.toml`, the same locked limits,
+design = the patched copy, `files.synth` = its synthesis) passed 25 checks,
+among them `equiv` and `rtl` on the changed logic, `gatesim`, `bench` with
+the stray-beat tests, `frozen`, `drc`, `lvs`, `ir` and `clocks`, and failed
+on:
+
+- `slack`: setup at SS -145.8 ps on the four `capture_id` registers, on the
+  stray check's paths from the read port's address registers; TT and FF meet;
+- `electrical`: one pin over the slew limit (`stray_eco_134/D`, 400.8 ps);
+- `goals`: 455 nets rerouted against the ECO's own target of 300;
+- `mutants`: two `[[mutants.keep]]` entries named modules that flattening
+  leaves without instances (`dpc_sync`, `dpc_sram_*`), since removed;
+- `record`: no recorded figures for the ECO yet, since recorded.
+
+The first three stand in `signoff/pending`. Their cause is that the ECO
+times the copied cones' new nets with pin loads alone until routing, and the
+room logic between the read port and the fetchers came out with long routed
+wires (run record Release 1.2: the stray-beat ECO). Own checks on `stray-7`
+all pass: no removed cell at any stage of the ECO, `check_floorplan: passed`,
+SLVT 11.6% of 54,515 instances, `RESET XCHECK PASS` on the patched RTL and
+`SCAN SHIFT PASS` through all 40 chains, and the port registers lie within
+29.5 ps (`core_clk`) and 28.2 ps (`pix_clk`) of their clock's mean at SS.
+The hand-off views of release 1.2 are built from its database by
+`make views-stray`; they carry the setup miss.
+
+| ECO figure (`[frozen]`, run `stray-7`) | Target | Measured |
+|---|---|---|
+| Cells added | at most 200 (85 cone cells, 65 taps, delay and repair buffers) | 173 |
+| Cells removed | at most 40 | 29 (the old data-input logic and the hold buffers on `axi_rid`) |
+| Cells resized | none set | 0 |
+| Cells moved | 0 | 0 |
+| Nets rerouted | at most 300 | **455** |
+| Ports, pins, pin order, outline, placement, clock tree | unchanged | unchanged (`frozen` passes) |
+
 
 The design is one flat level, so the sign-off timing is the flat timing.
 
-| Target | Specification | Measured | Run |
+| Target | Specification | Release 1.1 (`route-10`) | Release 1.2 (`stray-7`) |
 |---|---|---|---|
-| Throughput once primed | 2 pixels a core cycle | 2.000 | testbench `+test=workload` |
-| Setup, func, SS (5% OCV, 3% uncertainty) | met | +22.2 ps; +132.4 ps at TT, +167.4 ps at FF | `route-8` sign-off |
-| Hold, func, SS to FF | met | +21.1 ps at SS, +13.7 ps at TT, +2.0 ps at FF | `route-8` sign-off |
-| Setup and hold, scan_shift, SS to FF | met | setup +270.0 ps; hold +2.0 ps at FF | `route-8` sign-off |
-| Port registers against their clock's mean | within 30 ps | core_clk 29.7 ps, pix_clk 28.2 ps at SS (23.5 and 26.2 at TT, 20.6 and 25.1 at FF) | `route-8` sign-off |
-| Slew at every pin | at most 320 ps | none over; worst 293.3 ps at SS | `route-8` sign-off |
-| SRAM clock pins ahead of the register mean (review R7) | 40 to 60 ps at SS | 38.6 to 54.5 ps at the tree (one macro 1.4 ps short) | `route-8` clock tree |
-| Synthesised cells | about 50,000 | 47,766 (54,371 in the final database) | `route-8` |
-| Removed cells of the cell list | none in any netlist | none, synthesis to the final database | `make check-cells` on `route-8` |
-| Die and core | rectangle of 1.6:1 | die 263.52 x 166.32 um, core 259.2 x 162.0 um | `route-8` |
-| Utilisation | 52% at the start | 51.7% synthesised, 54.0% placed, 55.7% routed | `route-8` |
-| Scan chains | 40, at most 300 flops, balanced | 37 of 239 or 240 (core_clk), 3 of 197 or 198 (pix_clk), all shifted clean | `make scan-shift` on `route-8` |
-| SLVT share | at most 35% of instances | 11.6% routed | `make vt-mix` on `route-8` |
-| Static IR drop per rail | at most 2% | 1.53% VDD (10.7 mV at the FIFO macro), 1.36% VSS (9.54 mV) | `route-8` sign-off |
-| DRC, LVS | clean | `drc` passes (258 rules of the deck); `lvs` traced the metal and vias to the cells' pins clean (the kit has no LVS deck) | `route-8` sign-off |
-| Clock pins, slew at TT | at most 60 ps | 28.0 ps worst | `route-8` sign-off |
-| Equivalence with the RTL | proved | every output, register, clock, reset and macro input against the synthesised netlist; against the RTL all but 9 of 9,757 registers proved, those 9 on 64 random runs | `route-8` sign-off |
-| Power at the workload | none set | 117.8 mW, 105.2 mW of it in the macros (estimate) | `route-8` sign-off |
+| Throughput once primed | 2 pixels a core cycle | 2.000 (`+test=workload`) | 2.000 |
+| Setup, func (5% OCV, 3% uncertainty) | met | +22.2 ps at SS, +132.4 at TT, +167.4 at FF | **-145.8 ps at SS** (4 endpoints, `axi_arid[3]` to `capture_id`), +41.4 at TT, +106.5 at FF |
+| Hold, func | met | +21.1 ps at SS, +13.7 at TT, +2.0 at FF | +21.4 ps at SS, +14.6 at TT, +6.9 at FF |
+| Setup and hold, scan_shift | met | setup +270.0 ps at SS; hold +2.0 ps at FF | setup +269.6 ps at SS; hold +2.9 ps at SS and FF |
+| Port registers against their clock's mean at SS | within 30 ps | core_clk 29.7 ps, pix_clk 28.2 ps | core_clk 29.5 ps, pix_clk 28.2 ps |
+| Slew at every pin | at most 320 ps | none over (worst 293.3 ps at SS) | **one pin over**: `stray_eco_134/D` at 400.8 ps at SS |
+| Clock pins, slew at TT | at most 60 ps | 28.0 ps worst | 28.0 ps worst |
+| SRAM clock pins ahead of the register mean (review R7) | 40 to 60 ps at SS | 38.6 to 54.5 ps at the tree (one macro 1.4 ps short) | unchanged (no clock cell touched) |
+| Synthesised cells | about 50,000 | 47,766 (54,371 placed) | 48,114 in the patched synthesis; 54,515 placed |
+| Removed cells of the cell list | none in any netlist | none, synthesis to the final database | none, at every stage of the ECO |
+| Die and core | rectangle of 1.6:1 | die 263.52 x 166.32 µm, core 259.2 x 162.0 µm | unchanged (`[frozen]` outline) |
+| Utilisation | 52% at the start | 51.7% synthesised, 55.7% routed | 55.8% routed |
+| Scan chains | 40, at most 300 flops, balanced | 37 of 239 or 240 (core_clk), 3 of 197 or 198 (pix_clk), all shifted clean | unchanged chains, all shifted clean |
+| SLVT share | at most 35% of instances | 11.6% | 11.6% |
+| Static IR drop per rail | at most 2% | 1.53% VDD, 1.36% VSS | 1.53% VDD |
+| DRC, LVS | clean | clean (`drc`: 258 rules of the deck; `lvs` traced metal and vias to the cells' pins, the kit having no LVS deck) | clean |
+| Equivalence | proved | with the synthesised netlist: all; with the RTL: all but 9 of 9,757 registers, those on 64 random runs | with the patched synthesis: all; with the patched RTL: all |
+| Power at the workload | none set | 117.8 mW, 105.2 mW of it in the macros (estimate) | 117.8 mW (estimate) |
 
-The `route-8` figures come from the files of commit 1a6104f (flow and
-constraints unchanged since), and its sign-off figures are kept in
-`runs/signoff.csv`. Coverage and mutants are measured in CI; CI last passed
-on commit 7207ae4 (the release-1.1 documents) in 1,287 s, and a local run of `.ci/run` with
-an empty home passed on f7e79e0 in 1,411 s on six threads. `route-7`, the
-release-1.0 run, took about four hours on eight threads to the views (34
-minutes to the end of the clock-tree stage, 30 for global routing, 2 h 36 min
-for detailed routing, 11 for the final stage, GDS and views), then about half
-an hour of sign-off. In `route-8` the tree took 17 minutes, global routing 39
-and detailed routing 1 h 36 min on 14 threads, and the sign-off 24 minutes.
+The release 1.1 figures are `route-10`'s sign-off, equal to `route-8`'s
+(commit 1a6104f's flow and constraints, unchanged since) and kept in
+`runs/signoff.csv`. The release 1.2 figures are run `stray-7`'s sign-off, on the database that `make stray` built at commit 35346ea (its sign-off configuration as at this commit). Coverage
+and mutants of release 1.1 are measured in CI, and the ECO's sign-off draws
+its mutants from the units that the patch changes.
 
 ## Tools
 
@@ -108,19 +139,25 @@ make ci
 
 `.ci/run` installs what is missing and calls it. It runs
 `signoff run signoff/multihull_dpc.toml --only lock,design,bench,mutants,coverage`,
-the four-state reset check, the removed-cell check and its failing case, the
+the bench of release 1.2's patched copy
+(`signoff run signoff/multihull_dpc_stray.toml --only design,bench`), the
+four-state reset check, the removed-cell check and its failing case, the
 flow through detailed placement (which fails on an unconstrained endpoint, a
 constraint that matches nothing, an illegal macro or an unconnected supply),
 the floorplan and scan target check and its failing case, the Vt count, and
 `signoff run --early` on the placed database.
 
-`make signoff` builds everything from a clean checkout to GDS and the hand-off
-views (about four hours on eight threads, two and a half of them in
-detailed routing; 3 h 20 min with the sign-off on 14 threads in `route-9`),
-runs the whole sign-off
-and then the project's own checks: the removed-cell check on every stage, the
-floorplan and scan targets, the Vt count, the four-state reset check and the
-scan shift through all 40 chains.
+`make signoff` builds release 1.1 from a clean checkout to GDS and its
+hand-off views, then release 1.2 (`make stray`: the patched copy, its
+synthesis and the ECO on release 1.1's routed database) and its views, and
+runs the whole sign-off and the project's own checks on both: the
+removed-cell check on every stage, the floorplan and scan targets, the Vt
+count, the four-state reset check (on the patched RTL for release 1.2) and
+the scan shift through all 40 chains. Release 1.1 took about 1 h 30 min to
+the final stage on 14 threads in `route-10` (3 h 20 min with its sign-off in
+`route-9`, with ECO runs beside it), the ECO stage about 50 minutes, and each
+sign-off about 25 minutes. `make signoff` as a whole has not been run from a
+clean checkout since release 1.2 was added.
 
 ## Layout of the repository
 
@@ -130,7 +167,8 @@ scan shift through all 40 chains.
 | `model/` | reference model of the composition |
 | `tb/` | self-checking top-level testbench and the two-clock macro model |
 | `tests/` | own checks (reset X check, scan shift) and their test cases |
-| `flow/` | ORFS configuration, constraints by mode, the Tcl hooks and the ECO stage |
+| `flow/` | ORFS configuration, constraints by mode, the Tcl hooks and the timing ECO stage |
+| `eco/` | release 1.2: the RTL and bench patches, the functional ECO on the routed database |
 | `scripts/` | cell-list script and the project's own checks |
 | `signoff/` | sign-off configuration, locked limits and open items |
 | `doc/` | specification, interface, integration notes, design review |
@@ -166,14 +204,25 @@ scan shift through all 40 chains.
 - The flow's global-route estimate reads setup better than extraction (by
   up to 44 ps in `route-6`, on the write data into the plane-buffer macros),
   so the flow repairs setup with a 50 ps margin and slew with a 20% margin.
-- The ECO stage (`make eco`, then `make eco-signoff`) completed on `route-8`
-  only in this form (runs eco-8 to eco-8b): its routing first stopped with
-  DRT-1231 on a pin of a net it had not touched, and now takes such a net's
-  wire off and routes again; a pass of the router then searches the whole
-  die, so the stage took 1 h 58 min on eight threads for 130 new cells. Its
-  database gave SIGNOFF PASS with hold at FF +10.1 ps and setup at SS
-  +20.3 ps, but the views and own checks were not built from it, so the
-  signed-off database is still `route-8`'s (+2.0 ps of hold at FF).
+- The timing ECO stage (`make eco`, then `make eco-signoff`) ran on `route-8`
+  (eco-8b) and took 1 h 58 min on eight threads for 130 cells, because its
+  edit took the wires off the nets of every cell beside a changed one (779
+  nets) to avoid DRT-1231. Its database was not released. The functional ECO
+  of release 1.2 takes the wires off the changed nets alone and meets the
+  same DRT-1231 (net7431, untouched) with one restart.
+- The functional ECO names the registers that the patch changes
+  (`STRAY_REGISTERS` in the Makefile) rather than finding them, because ABC
+  maps the whole design anew for any change, so the two syntheses share
+  almost no gate structure outside the registers. A register left off the
+  list would leave the database with its old function; sign-off's `equiv`
+  check against the patched synthesis is what shows that none was.
+- The ECO's new nets are timed with their pin loads alone until routing.
+  In `stray-5` that let the cones load far registers' nets, and the routed
+  database missed setup at SS by 295 ps and slew on 29 pins; `stray-7`
+  reads each database net through a buffer at its driver. A second repair
+  round on the routed database's extracted parasitics was tried and could not
+  buffer those nets (`makeBufferedNet failed`, and with release 1.1's cells
+  held, RSZ-3006), so it is not part of the stage.
 - The static drop is judged at the typical corner, as sign-off does. The kit
   gives no temperature coefficient for its metal, so the drop at SS and 100 C
   is estimated (about 11 mV on the worst macro, limit 12.6 mV) and not
@@ -192,9 +241,12 @@ scan shift through all 40 chains.
   No legal AXI sequence can show it, because slot 0 only ever holds the first
   beat of a two-beat burst (run record Closure of the sign-off misses).
 - The outcome of a pixel reset during a take rests on reading the RTL only.
-- A read beat for an ID that the block issued but has nothing outstanding
-  on (an AXI violation by the fabric) stalls the read port, and a ring packet
-  behind a blocked fetcher beat has no latency bound.
+- In release 1.1, a read beat for an ID that the block issued but has
+  nothing outstanding on (an AXI violation by the fabric) stalls the read
+  port or is taken as data, and a stray `rlast` beat on an idle fetcher
+  wraps its outstanding count to 255, which stops that fetcher until a core
+  reset (read from the RTL, not simulated). Release 1.2 drops such beats. In
+  both, a ring packet behind a blocked fetcher beat has no latency bound.
 - The interface states that the read-port rotation starts at fetcher 0 after a
   core reset; no test can show it at the ports, because only the ring reader
   can be waiting then.
