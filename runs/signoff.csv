@@ -13,6 +13,7 @@ multihull_dpc,setup_slack_ns,0.022221
 multihull_dpc,synth_cells,47766
 multihull_dpc,timed_endpoints,41312
 multihull_dpc,wire_length_um,579263
+multihull_dpc-stray,bench_pixels_per_cycle,2
 multihull_dpc-stray,cell_area_um2,8235.03
 multihull_dpc-stray,core_area_um2,41990.4
 multihull_dpc-stray,die_area_um2,43828.6

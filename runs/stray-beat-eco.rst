@@ -173,7 +173,11 @@ and ``clocks``, and failed on these::
 
 The last two were the configuration's (two ``[[mutants.keep]]`` names that
 flattening leaves without instances, and no recorded figures yet), and are
-mended. The setup and slew misses are the cause of the first three attempts
+mended. A second whole sign-off of the same database with the pending rows
+gave SIGNOFF FAIL with 26 checks passing, ``slack``, ``electrical`` and
+``goals`` open, and ``record`` failing on ``bench_pixels_per_cycle``, which the
+record run (``--only`` the layout and timing checks) had not written; it is
+recorded now, and no whole run has been made since. The setup and slew misses are the cause of the first three attempts
 in another form: the stray check's room logic joins registers on both sides
 of the block, and the ECO sizes and buffers it on pin loads alone before
 routing. The stage read +6.6 ps on these paths before routing. The next

@@ -29,7 +29,7 @@ database.
 |---|---|---|---|---|
 | 1.0 | first routed release | 929c7a4 | `route-7` | open: 35 slew misses, port registers 2 ps beyond 30 ps |
 | 1.1 | frozen RTL (commit 7f2292a), frozen flow | 86da1a1 | `route-8`, rebuilt as `route-10` | **SIGNOFF PASS** |
-| 1.2 | release 1.1 with stray read beats dropped and reported | this commit | `stray-7` | **not signed off**: setup at SS -145.8 ps on 4 endpoints, one pin over the slew limit |
+| 1.2 | release 1.1 with stray read beats dropped and reported | this commit | `stray-7` | **not signed off**: setup at SS -145.8 ps on 4 endpoints, one pin over the slew limit (open in `signoff/pending`) |
 
 Release 1.1 is **signed off**. Run `route-10` built it again from an empty
 build folder with `make final NUM_CORES=14` at commit 7ee7cde (1 h 29 min), and its routing passed the same violation
@@ -75,7 +75,12 @@ on:
   leaves without instances (`dpc_sync`, `dpc_sram_*`), since removed;
 - `record`: no recorded figures for the ECO yet, since recorded.
 
-The first three stand in `signoff/pending`. Their cause is that the ECO
+The first three stand in `signoff/pending`. A second whole sign-off of the
+same database, with those rows and the mended configuration, gave SIGNOFF
+FAIL with 26 checks passing (`mutants` 15 of 15 among them), `slack`,
+`electrical` and `goals` open, and `record` failing on the one figure that
+the record run had left out (`bench_pixels_per_cycle`), since recorded too;
+a whole run after that has not been made. Their cause is that the ECO
 times the copied cones' new nets with pin loads alone until routing, and the
 room logic between the read port and the fetchers came out with long routed
 wires (run record Release 1.2: the stray-beat ECO). Own checks on `stray-7`
