@@ -425,7 +425,7 @@ are given here with their reset values.
      - 4
      - repeated frames in a row before self-refresh; 0 never enters it
 
-Software must keep ``vrr_lead < vtotal_max - vactive``,
+Software must keep ``1 <= vrr_lead < vtotal_max - vactive``,
 ``vtotal_min <= vtotal_max`` and ``hactive < htotal``.
 
 Pixels
@@ -509,7 +509,7 @@ underflow in the last frame before the decision always reaches the core before
 the decision, because it is raised during active video and the decision comes
 no earlier than vblank start.
 The frame after the decision starts (*v* = 0) at the later of ``vrr_lead``
-lines (one line when ``vrr_lead`` is 0) after the generator sees the answer and ``vtotal_min`` lines after the
+lines after the generator sees the answer and ``vtotal_min`` lines after the
 previous frame's start, so no frame is shorter than ``vtotal_min`` lines. A
 repeat gives a frame of ``vtotal_max`` lines.
 

@@ -684,8 +684,7 @@ the answer toggle, and the generator accepts it at the second edge after that.
 The answer line is the line that the counters hold after the first edge after
 the arrival, so an answer that arrives at the edge at which *h* reaches
 ``htotal - 1`` counts in the next line. A frame lasts the larger of the answer
-line plus ``vrr_lead`` (plus one when ``vrr_lead`` is 0) and ``vtotal_min``
-lines. At a vblank start that takes
+line plus ``vrr_lead`` and ``vtotal_min`` lines. At a vblank start that takes
 a new timing set, the line counter is loaded with the new ``vactive``.
 
 Timing handshake
