@@ -36,10 +36,12 @@ global_route -start_incremental
 
 # late port registers
 # detailed routing moves clock arrivals after the clock-tree stage's last port step, so a port register
-# more than 40 ps after its clock's mean moves to the leaf net of the same gate or trunk within 30 um
-# whose registers lie nearest that mean, which clocks it with the same edge
+# more than 40 ps after its clock's mean moves to the leaf net of the same gate or trunk within 60 um
+# whose registers lie nearest that mean, which clocks it with the same edge; 60 um of wire adds about
+# 12 fF to a leaf net driven by a BUFx12 (route-12's late register, u_event_router.dmc_src[2], found no
+# such net within 30 um nor within 60)
 set port_late 40e-12
-set port_reach 30.0
+set port_reach 60.0
 set port_registers [dict create]
 foreach path_end [find_timing_paths -from [get_ports {axi_arready axi_rvalid axi_rid[*] axi_rdata[*] axi_rresp[*] axi_rlast vid_link_ready}] \
     -path_delay max -group_path_count 20000 -endpoint_path_count 1] {
@@ -137,7 +139,10 @@ foreach entry $late {
       }
     }
   }
-  if {$best ne ""} {
+  if {$best eq ""} {
+    utl::report [format "ECO: port register %s is %.1f ps late, with no leaf net of its tree within %.0f um" \
+      [[$iterm getInst] getName] [expr {$offset * 1e12}] $port_reach]
+  } else {
     dict set rerouted [[$iterm getNet] getName] [$iterm getNet]
     dict set rerouted [$best getName] $best
     $iterm disconnect

@@ -3,6 +3,20 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_4_eco_edit.odb 5_4_eco_edit.sdc
 set block [ord::get_db_block]
 
+# The clock nets with a non-default rule lose their wires and are routed again from their guides: with
+# their routed wires in place, detailed routing of eco-11 and of the first ECO on route-12 stayed at 230
+# to 280 violations, most of them M1 and M2 spacings (in eco-11 between the rails and the gated clocks'
+# root nets, which the edit did not touch), while the flow's own detailed routing, which routes them from
+# guides, ended clean; with them routed again, eco-12 converged to none.
+set ndr_nets 0
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL" && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr ndr_nets
+  }
+}
+utl::report "ECO routing: $ndr_nets clock nets with a non-default rule lose their wires"
+
 # On a routed database the router's first pass searches and repairs every worker box with the wires in
 # place, and a pin whose wire reaches into a box that holds none of the pin's access points stops it
 # with DRT-1231, on nets that the ECO did not touch (eco-8: a scan-enable pin of a blend register, its
