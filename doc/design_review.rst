@@ -401,7 +401,7 @@ The review also recomputed the following and found no fault:
 Review of the stray-beat change
 -------------------------------
 
-Release 1.2 drops and reports stray read beats. Before its RTL patch was
+Since release 1.2 the block drops and reports stray read beats. Before its RTL patch was
 written, the change and its planned implementation were reviewed against the
 requirements and the specification by working concrete cases through them
 cycle by cycle: a stray beat beside a live burst of another ID, at each
@@ -452,8 +452,9 @@ its request.
        register change. The added depth lies on the ``axi_rid`` input path,
        which kept about 100 ps of setup at SS at the global route of run
        route-10.
-     - ECO sign-off setup at SS on the ``axi_rid`` paths; ``+test=workload``
-       at 2.000 pixels a cycle on the patched copy.
+     - Sign-off setup at SS on the ``axi_rid`` paths (release 1.2's ECO
+       missed it; release 1.3, run route-12, meets setup everywhere);
+       ``+test=workload`` at 2.000 pixels a cycle.
    * - E3
      - Entry 1 was never valid while a beat sat in the capture register, so
        in the planned classification the entry-1 term and a count above 2
@@ -463,16 +464,16 @@ its request.
        the capture register and both entries holding live beats ahead of it
        (a full buffer draining one beat a cycle while ``axi_rready`` stays
        high), so every term can decide the result.
-     - ``stray_stalled`` in the ECO's bench, with a stray beat accepted as the
+     - ``stray_stalled`` in the bench, with a stray beat accepted as the
        fourth beat behind a full staging just before ``axi_rready`` falls;
-       the mutants drawn from the read port in the ECO's sign-off.
+       the mutants drawn from the read port in release 1.2's sign-off.
    * - E4
      - No test reached the new logic. The testbench's memory model sends beats
        only from bursts that it holds, so it never sends a stray beat.
      - medium
      - Stray-beat tests and the reference model's AXI-error count are part of
-       the ECO's bench patch.
-     - The ECO's bench: ``stray_idle`` (each idle fetcher, the idle ring
+       the bench.
+     - The bench: ``stray_idle`` (each idle fetcher, the idle ring
        reader, IDs 3, 7, 9 and 15, with and without error responses, and 150
        strays during a fetch, 83 between the beats of a live burst),
        ``stray_abandoned``, ``stray_stalled``, ``stray_reset`` (a beat from
@@ -483,11 +484,14 @@ its request.
      - The plan edited the released RTL in place, so ``make`` could no longer
        rebuild release 1.1.
      - medium
-     - The RTL and bench changes are patches in ``eco/``, applied by ``make``
-       to a copy in the build folder, with a sign-off configuration of their
-       own.
-     - ``make signoff`` rebuilds release 1.1 and then the ECO; the final DEF
-       and netlist of release 1.1 equal those of run route-9.
+     - For release 1.2 the RTL and bench changes were patches in ``eco/``,
+       applied to a copy in the build folder. Release 1.3 takes them into the
+       RTL and is laid out anew; release 1.1 is rebuilt at its own commit
+       (86da1a1) and release 1.2 at commit a9c5961, where the patches and
+       ``make stray`` still run.
+     - Run route-10 rebuilt release 1.1 (SIGNOFF PASS, the final DEF and
+       netlist of run route-9); run stray-7 built release 1.2 at commit
+       35346ea.
 
 The review also worked the following and found them sound: a stray beat of
 another ID before, between or after a live two-beat burst; an idle fetcher, a

@@ -260,8 +260,8 @@ chip's capturing registers.
 
 Ports are budgeted with a ``BUFx4_ASAP7_75t_R`` driver and a 10 fF load. The
 AXI, video and event outputs come from registers, and the AXI and video inputs
-go straight to registers. In release 1.2 ``axi_rid`` passes the stray-beat
-check on its way, inside the same 350 ps.
+go straight to registers. ``axi_rid`` passes the stray-beat check on its way,
+inside the same 350 ps.
 
 Power
 -----
@@ -294,11 +294,11 @@ of 16 µm, and that the three M9 straps under each bump are tied to it:
 
 The chip grid, package and bumps must deliver the supply to these points
 within the chip budget less the block's part. A chip that feeds the block
-elsewhere must analyse the drop again. At the workload's 117.8 mW the block's
+elsewhere must analyse the drop again. At the workload's 118.1 mW the block's
 drop is 10.7 mV (1.53%) on VDD, worst at the FIFO macro on the east edge, and
-9.54 mV (1.36%) on VSS, worst at a clock buffer of the line buffer (sign-off
-of run route-8). The block therefore takes 1.53% of the chip's budget on VDD
-and 1.36% on VSS.
+9.06 mV (1.29%) on VSS, worst at the line buffer's clock gate beside bank 4
+(sign-off of run eco-12). The block therefore takes 1.53% of the chip's budget
+on VDD and 1.29% on VSS.
 
 Hand-off views
 --------------
@@ -308,9 +308,10 @@ folder, ``build/multihull_dpc/views``. ``make signoff`` builds them before it
 runs the sign-off. Each Liberty view is written in an OpenROAD session that
 loads only its own corner and its own SPEF, because with both corners loaded
 the fast view takes the slow clock-to-output and hides hold misses at the
-chip level. In route-8's views the 155 rising clock-to-output arcs (at the
-smallest load of their tables) read 378.5 to 586.2 ps in
-the slow view and 245.0 to 338.1 ps in the fast one. The views are written from the functional constraints without
+chip level. In eco-12's views the 156 rising clock-to-output arcs (at the
+smallest load and slew of their tables) read 327.3 to 733.4 ps in the slow
+view and 197.2 to 461.2 ps in the fast one, the largest on ``evt_dmc_src[2]``
+(section Status). The views are written from the functional constraints without
 their driving cell, which the timing model would otherwise count into every
 arc.
 
@@ -397,26 +398,28 @@ scan-shift``, which shifts a pattern through every chain of the final netlist.
 Status
 ------
 
-Release 1.1 is signed off. Its views come from run route-8, and run route-10
-built it again from an empty folder with the same routed layout and SIGNOFF
-PASS (the README's Status names its commits). Its sign-off meets setup and
-hold in both modes at every corner (+22.2 ps of setup at SS, +2.0 ps of hold
-at FF in both modes), finds no pin over the slew limit, and passes the IR
-drop, DRC, LVS and the equivalence with the RTL. The port registers lie within
-29.7 ps (``core_clk``, AXI) and 28.2 ps (``pix_clk``, video) of their
-clock's mean at SS, inside the 30 ps that the port budgets above assume. The
-hold margin at FF is 2.0 ps, so a chip-level re-timing of the block with other
-parasitics may show small hold misses; the chip should allow for them.
+Release 1.3 (run route-12 with its timing ECO eco-12) is not signed off: one
+port register, ``u_event_router.dmc_src[2]``, is clocked 94.2 ps after the
+``core_clk`` register mean at SS, against the 50 ps of sign-off and the 30 ps
+that the port budgets above assume, so the event output ``evt_dmc_src[2]``
+leaves the block up to 64 ps later than those budgets assume for a port
+register. It still meets its output budget in sign-off, and its slow
+clock-to-output in the views is 733.4 ps, where the other outputs read at most
+597.1 ps.
+Everything else in its sign-off passes: setup and hold are met in both modes
+at every corner (+28.2 ps of setup at SS, +9.2 ps of hold at FF in the
+functional mode and +8.3 ps in the shift mode), no pin is over the slew
+limit, and the IR drop, DRC, LVS and the equivalence with the RTL pass. The
+``pix_clk`` port registers lie within 8.2 ps of their clock's mean. Its
+supply straps on M7 break the layer split that the chip assumes (section
+Power). The hold margin at FF is 8 ps, so a chip-level re-timing of the block
+with other parasitics may show small hold misses; the chip should allow for
+them.
 
-Release 1.2 (run stray-7) is not signed off. It changes the read port's
-behaviour for stray beats only (section Stray beats), and its ports, pins,
-outline, placement of every release 1.1 cell and clock tree are those of
-release 1.1. Its views, built from its own database by ``make views-stray``,
-carry a setup miss of 145.8 ps at SS on four paths from the read port's
-address registers into the ID capture registers, and one pin at 400.8 ps
-against the 320 ps slew limit, both inside the block. Hold is met in both
-modes at every corner (+6.9 ps at FF in the functional mode, +2.9 ps in the
-shift mode), and the port registers lie within 29.5 ps (``core_clk``) and
-28.2 ps (``pix_clk``) of their clock's mean at SS. The chip should integrate
-release 1.1 until release 1.2 is signed off. Release 1.0 (run route-7) left
-35 slew misses and the port registers 2 ps beyond 30 ps.
+Release 1.1 (run route-8, rebuilt as route-10) is signed off, with the port
+registers within 29.7 ps and 28.2 ps and 2.0 ps of hold at FF. It lacks the
+stray-beat handling (section Stray beats) and the frame number, so a frame
+abandoned after its vblank start can open the next frame with old pixels.
+Release 1.2 was an ECO of release 1.1 with the stray-beat change and is
+superseded by release 1.3. Release 1.0 (run route-7) left 35 slew misses and
+the port registers 2 ps beyond 30 ps.

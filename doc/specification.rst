@@ -13,13 +13,11 @@ band, after which normal refresh resumes.
 The block is implemented flat as one level, ``multihull_dpc``, on ASAP7
 restricted by the yield-approved cell list. It runs on ``core_clk`` at 1.0 GHz
 and ``pix_clk`` at 350 MHz, which are asynchronous to each other. With
-``PLANES`` = 3 it contains 47,754 cells at synthesis and 16 SRAM macros.
-The RTL is frozen at the commit that brought the event occurrence counts
-(7f2292a). A later change of function is made as an ECO, with its RTL change
-as a patch, and the frozen RTL stays as it is. This specification describes
-release 1.2, an ECO of that kind on release 1.1 that drops and reports stray
-read beats (section Read returns). How release 1.1 differs is given in
-Multihull-DPC integration notes, section AXI port. What
+``PLANES`` = 3 it contains 48,970 cells at synthesis and 16 SRAM macros.
+This specification describes release 1.3, which drops and reports stray read
+beats (section Read returns) and numbers the frames in the pixel FIFO
+(section Busy compositor). How release 1.1 differs is given in Multihull-DPC
+integration notes, section AXI port. What
 is seen at the ports and in the configuration sets is specified in
 Multihull-DPC interface and is not repeated here.
 

@@ -1,9 +1,11 @@
-Release 1.3: frame numbers, stray beats and a grid without M7
+Release 1.3: frame numbers, stray beats and the supply layers
 =============================================================
 
 Release 1.3 is a new layout from synthesis. Its RTL is release 1.1's with the
-stray-beat change of release 1.2 and a frame number in the pixel FIFO, and
-its power grid no longer puts supply metal on M7. Release 1.2 had carried the
+stray-beat change of release 1.2 and a frame number in the pixel FIFO. Its
+power grid is release 1.1's, with supply straps on M7: grids without them
+were tried and missed the static drop limit, so the layer target is listed as
+a miss (section Supply metal on M7). Release 1.2 had carried the
 stray-beat change as a functional ECO on release 1.1's routed database and
 missed setup at SS (run stray-7); that change now comes in through synthesis.
 The ECO's scripts, patches and sign-off configuration stay in ``eco/`` and
@@ -142,3 +144,81 @@ iterations, 260 of them M1 and M2 spacings between the rails and the root
 nets of clock gates, which the edit had not touched. It was stopped, since
 route-11's grid was not kept. The stage now also moves registers only onto
 leaf nets (driven by a clock buffer, with no buffer or gate among the loads).
+
+Route-12 and its timing ECO
+---------------------------
+
+Run route-12 built this release from an empty build folder with
+``make views NUM_CORES=14`` at commit 205fb89 (the flow and RTL of commit
+2a20bc3). Synthesis gave 48,970 cells with no removed cell, the floorplan
+check passed with the two M7 failures that ``signoff/pending`` lists, and
+global routing read::
+
+   global route slow: functional setup WNS 26.1 ps, TNS 0.0 ps, hold WNS 22.4 ps
+   global route fast: functional setup WNS 129.4 ps, TNS 0.0 ps, hold WNS 7.3 ps
+
+Detailed routing took 62 minutes and converged (22,488, 3,139, 2,313 ...
+2, 1, 1, 0 violations). A first build of the same commit in an earlier
+session had read the same global-route figures and the same first violation
+counts before the session ended; it was not kept.
+
+Its database was signed off on its own (``-D variant=base``, 78 minutes on
+four threads) and gave SIGNOFF FAIL with 26 checks passing, ``drc``,
+``lvs``, ``ir``, ``equiv``, ``rtl``, ``gatesim``, ``bench`` (16 of 16) and
+``mutants`` among them, and three failing::
+
+   fail hold/scan_shift/FF: -0.001225 ns (at least 0), scan_in[3] to u_line_buffer.held_pair[4]$_DFFE_PP_/SI; 1 of 20477 endpoints miss
+   fail port_skew/func/SS/core_clk: 0.097487 ns (at most 0.05), u_event_router.dmc_src[2]$_SDFF_PP0_/CLK at 0.4952, mean 0.3977; 1 of 330 port registers over
+   fail cell_area_um2: 8384.3, recorded as 8219.8 (within 164)
+
+``record`` compared the figures with release 1.1's, and setup at SS kept
+23.9 ps. The late port register drives ``dmc_src[2]`` on the south edge at
+x = 250 µm, and its leaf buffer hangs behind a repair buffer at the end of a
+150 µm branch from x = 103 µm; every other clock net within 60 µm belongs
+to the line buffer's gated clock, so no leaf net of its own tree lay near
+(route-11 had the same register, 69.1 ps late).
+
+The timing ECO's edit (eco-12a) found that register and moved nothing, added
+two slew buffers on three nets and six hold buffers (five with the scan
+controls free, one in the shift mode), and read::
+
+   eco before fast: setup WNS 149.6 ps, TNS 0.0 ps, hold WNS 0.9 ps, TNS 0.0 ps
+   eco after fast: setup WNS 149.6 ps, TNS 0.0 ps, hold WNS 5.2 ps, TNS 0.0 ps
+
+Only 16 nets lost their wires, yet the first pass of detailed routing, which
+searches the whole block on a routed database (16 minutes), found 363
+violations, and the next passes stayed at 231 and 234, of them 82 M1 and 147
+M2 spacings, as in eco-11. The stage was stopped. The clock nets with a
+non-default rule (74: the trunks and the gated clocks' root nets) then lost
+their wires too, to be routed again from their guides, as the flow's own
+detailed routing routes them. In eco-12 the first pass found 375 violations,
+none on M1, and routing converged (375, 23, 15, 1, 1, 0) in 42 minutes.
+Two comments of the ECO scripts were corrected after eco-12 ran them; their
+code is as eco-12 ran it. The
+port reach had been widened from 30 to 60 µm for that register, which found
+no net there either.
+
+Eco-12's sign-off, run with ``--record`` on ten threads (36 minutes), gave::
+
+   SIGNOFF FAIL multihull_dpc (not signed off): 27 passed; failed: clocks; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   fail port_skew/func/SS/core_clk: 0.094185 ns (at most 0.05), u_event_router.dmc_src[2]$_SDFF_PP0_/CLK at 0.4941, mean 0.3999; 1 of 330 port registers over
+   setup/func/SS : 0.028185 ns (at least 0), g_plane[1].u_fetch.control[3]$_SDFF_PP0_/QN to g_plane[1].u_fetch.g_bank[0].u_bank.u_ram/wd_in[57]
+   hold/func/FF : 0.009221 ns (at least 0), g_plane[0].u_fetch.g_staging[1].data[229]$_DFF_P_/QN to u_axi_read.capture_data[151]$_DFF_P_/SI
+   hold/scan_shift/FF : 0.008265 ns (at least 0), scan_in[39] to u_timing_gen.vblank_timing_taken$_SDFFE_PP0P_/SI
+   slew/func/SS : 0 pins over; worst _64358_/B1 0.2895 ns (at most 0.32)
+   drop/VDD : 1.5333 % (at most 2), 10.7 mV at u_pixel_fifo.u_sram.u_ram (257.17, 70.08)
+   drop/VSS : 1.2946 % (at most 2), 9.06 mV at u_line_buffer.u_clock_gate.u_icg_u_line_buffer.g_bank[4].u_sram.u_ram (174.366, 85.86)
+   all : 100 % (at least 85), 30 of 30 caught (2 others proved equivalent, 1 set aside)
+
+The port register is listed in ``signoff/pending``, and a second whole run
+without ``--record`` gave ::
+
+   SIGNOFF OPEN multihull_dpc (not signed off): 28 passed; open: clocks; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The own checks on eco-12's database
+passed: ``check_cells`` found no removed cell in any database from synthesis
+to the ECO's final one, the Vt count read ``SLVT 10.9%`` of 56,044
+instances, and the scan shift ``SCAN SHIFT PASS`` (40 chains shifted with
+256 bits each beyond their length, 0 mismatched); ``RESET XCHECK PASS`` on the
+RTL. The floorplan check, on route-12's placed database, passed with the two
+M7 failures that ``signoff/pending`` lists.

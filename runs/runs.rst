@@ -547,7 +547,7 @@ are in ps. A dash marks a figure the run did not produce.
      - -
      - 48,970 / -
      - -
-     - Release 1.3: frame numbers, stray beats and a grid without M7
+     - Release 1.3: frame numbers, stray beats and the supply layers
    * - route-11
      - 3
      - routed and signed off with a grid without M7 (SIGNOFF FAIL: drop 7.0% and 12.0%, M7.W.2, hold on scan inputs, one slew pin, one port register)
@@ -559,7 +559,7 @@ are in ps. A dash marks a figure the run did not produce.
      - 0
      - 48,970 / 56,101
      - -
-     - Release 1.3: frame numbers, stray beats and a grid without M7
+     - Release 1.3: frame numbers, stray beats and the supply layers
    * - meshtest, meshtest2
      - 3
      - route-11's database with M8 straps drawn over every rail, sign-off's power and ir only
@@ -571,7 +571,7 @@ are in ps. A dash marks a figure the run did not produce.
      - -
      - -
      - -
-     - Release 1.3: frame numbers, stray beats and a grid without M7
+     - Release 1.3: frame numbers, stray beats and the supply layers
    * - eco-11
      - 3
      - timing ECO on route-11 (60 cells, 14 port registers moved), detailed routing stopped at 278 violations
@@ -583,4 +583,40 @@ are in ps. A dash marks a figure the run did not produce.
      - 278
      - 48,970 / -
      - -
-     - Release 1.3: frame numbers, stray beats and a grid without M7
+     - Release 1.3: frame numbers, stray beats and the supply layers
+   * - route-12
+     - 3
+     - release 1.3 from an empty folder, through the final stage; signed off on its own (SIGNOFF FAIL: hold in the shift mode at FF, one port register)
+     - +23.9 (+26.1 at global route)
+     - 0.0
+     - -
+     - -1.2 (scan_shift FF, one endpoint)
+     - 0
+     - 0
+     - 48,970 / 56,036
+     - - / 56.1%
+     - Release 1.3: frame numbers, stray beats and the supply layers
+   * - eco-12a
+     - 3
+     - timing ECO on route-12 (8 cells, 16 nets), detailed routing stopped at 234 violations
+     - +23.9 (edit)
+     - 0.0
+     - -
+     - +5.2 (FF, edit)
+     - -
+     - 234
+     - 48,970 / -
+     - -
+     - Release 1.3: frame numbers, stray beats and the supply layers
+   * - eco-12
+     - 3
+     - timing ECO on route-12, clock nets with a non-default rule routed again; release 1.3 (SIGNOFF FAIL on one port register, SIGNOFF OPEN with it pending)
+     - +28.2
+     - 0.0
+     - -
+     - +9.2 (func FF), +8.3 (scan_shift FF)
+     - 0
+     - 0
+     - 48,970 / 56,044
+     - - / 56.1%
+     - Release 1.3: frame numbers, stray beats and the supply layers

@@ -13,122 +13,90 @@ clock and 16 SRAM macros (`PLANES` = 3).
 
 ![Routed layout](runs/routed.png)
 
-The picture is release 1.2's routed layout (run `stray-7`) with the routing
-on M1 to M4 alone, so that the macros and their channels show: the nine
-plane-buffer macros under the AXI strip in the north, the six partial-frame
-buffer macros in the south-east and the pixel FIFO on the east edge. The M5
-to M7 routing and the M8 and M9 supply mesh are hidden.
+The picture is release 1.3's routed layout (run `route-12` with its timing
+ECO `eco-12`) with the routing on M1 to M4 alone, so that the macros and
+their channels show: the nine plane-buffer macros under the AXI strip in the
+north, the six line-buffer macros in the south-east and the pixel FIFO on the
+east edge. The M5 to M7 routing and the M7 to M9 supply grid are hidden.
 
 ## Status
-
-Two releases stand in this repository. Release 1.1 is the frozen design,
-and release 1.2 adds one functional change to it as an ECO on its routed
-database.
 
 | Release | What it is | Commit | Run | Sign-off |
 |---|---|---|---|---|
 | 1.0 | first routed release | 929c7a4 | `route-7` | open: 35 slew misses, port registers 2 ps beyond 30 ps |
-| 1.1 | frozen RTL (commit 7f2292a), frozen flow | 86da1a1 | `route-8`, rebuilt as `route-10` | **SIGNOFF PASS** |
-| 1.2 | release 1.1 with stray read beats dropped and reported | this commit | `stray-7` | **not signed off**: setup at SS -145.8 ps on 4 endpoints, one pin over the slew limit (open in `signoff/pending`) |
+| 1.1 | first signed-off release | 86da1a1 | `route-8`, rebuilt as `route-10` | **SIGNOFF PASS** |
+| 1.2 | release 1.1 with stray read beats dropped, as an ECO on its routed database; superseded by release 1.3 | a9c5961 | `stray-7` | not signed off: setup at SS -145.8 ps, one slew pin |
+| 1.3 | stray beats and frame numbers in the RTL, new layout from synthesis | this commit | `route-12`, ECO `eco-12` | **SIGNOFF OPEN**, not signed off: one port register over the skew limit, listed in `signoff/pending` |
 
-Release 1.1 is **signed off**. Run `route-10` built it again from an empty
-build folder with `make final NUM_CORES=14` at commit 7ee7cde (1 h 29 min), and its routing passed the same violation
-counts as `route-8` and `route-9` (22,178, 3,488, 2,184, 105, 5, 1, 1, 0).
-Its sign-off (the bench and configuration of commit d084a14) gave **SIGNOFF PASS**
-with 29 checks passing, `lock` among them, and `frozen`, `antenna`,
-`rebuilt`, `levels` and `faults` with nothing to judge. Every figure equals
-`route-8`'s, and every own check passed: no removed cell from the synthesised
-netlist to the final database, `check_floorplan: passed`, SLVT 11.6% of 54,371
-instances, `RESET XCHECK PASS` and `SCAN SHIFT PASS` (40 chains). The
-sums of its final DEF and netlist are `779f742c32e98fc7` and
-`5d3948d3712dd628` (first 16 hex digits of SHA-256); those of `route-9` were
-not kept, so the comparison rests on the violation counts and the sign-off
-figures.
+Release 1.3 is not signed off. It is a new layout from synthesis of the RTL
+that drops and reports stray read beats (integration notes, section Stray
+beats) and writes each frame's one-bit number into its first pixel-FIFO word,
+so that no word of an abandoned frame opens a later frame (specification,
+section Busy compositor). Run `route-12` built it from an empty build folder
+with `make views NUM_CORES=14` at commit 205fb89, whose RTL and flow up to the
+timing ECO are this commit's: 2 h 2 min to the routed database and its final stage (detailed
+routing 62 minutes, converged to 0 violations), then the timing ECO on the
+routed database, its final stage and the hand-off views. The ECO's first try
+(`eco-12a`, commit 205fb89's ECO scripts) was stopped with detailed routing stuck at 234 violations; in
+`eco-12` the clock nets with a non-default rule are routed again from their
+guides as well (this commit's ECO scripts), and the ECO took 57 minutes
+(edit 5, routing 42, final stage and GDS 10). It added eight cells (two slew and six hold buffers) and moved
+no port register.
 
-Release 1.2 is **not signed off**. It is release 1.1 with one functional
-change: a read beat whose ID has no burst outstanding at its requester, or
-an ID that the block never issues, is accepted and dropped and adds an
-occurrence of the AXI-error event, where release 1.1 stalled the read port or
-took the beat as data (integration notes, section Stray beats). The RTL and
-bench changes are patches in `eco/`, applied by `make` to a copy in the build
-folder, and the frozen RTL, constraints and flow scripts are unchanged, so
-`make` still builds release 1.1 first. `eco/edit.tcl` synthesises nothing
-itself: it copies into release 1.1's routed database the cones of the five
-registers that the patch changes (the four ID capture registers and the
-AXI-error register), taken from the patched copy's synthesis with the frozen
-settings, removes the gates that then drive nothing, places the new cells
-with every other cell locked and routes again only the nets that changed.
-Run `stray-7` did this in about 50 minutes on 14 threads (edit 4 minutes,
-routing 37 with one DRT-1231 restart, final stage and GDS 8).
+Its sign-off (`signoff run signoff/multihull_dpc.toml -j 10 --record`, on
+the ECO's database) gave SIGNOFF FAIL with 27 checks passing and `clocks` failing on one port register
+(`u_event_router.dmc_src[2]`, 94.2 ps after the `core_clk` register mean
+at SS against sign-off's 50 ps). With that item listed in `signoff/pending`,
+a second whole run (no `--record`) gave SIGNOFF OPEN with 28 checks passing (`record` among them) and `clocks` open. Setup and hold are met in
+both modes at every corner (+28.2 ps of setup at SS, +8.3 ps of hold at FF in
+the shift mode), no pin is over the slew limit, and `drc`, `lvs`, `ir`,
+`equiv`, `rtl`, `gatesim`, `bench` (16 of 16), `coverage` and `mutants` (30
+of 30) pass; `frozen`, `antenna`, `rebuilt`, `levels` and `faults` had
+nothing to judge. The own checks gave: no removed cell at any stage, synthesis to the ECO's final
+database; `check_floorplan: passed, 2 failures listed in signoff/pending`
+(the M7 supply straps, below); SLVT 10.9% of 56,044 instances;
+`RESET XCHECK PASS`; and `SCAN SHIFT PASS` through all 40 chains. The
+database before the ECO, signed off on its own, failed hold in the shift
+mode at FF by 1.2 ps on one endpoint and the same port register (run record
+Release 1.3, section Route-12 and its timing ECO).
 
-Its sign-off (`signoff/multihull_dpc_stray.toml`, the same locked limits,
-design = the patched copy, `files.synth` = its synthesis) passed 25 checks,
-among them `equiv` and `rtl` on the changed logic, `gatesim`, `bench` with
-the stray-beat tests, `frozen`, `drc`, `lvs`, `ir` and `clocks`, and failed
-on:
-
-- `slack`: setup at SS -145.8 ps on the four `capture_id` registers, on the
-  stray check's paths from the read port's address registers; TT and FF meet;
-- `electrical`: one pin over the slew limit (`stray_eco_134/D`, 400.8 ps);
-- `goals`: 455 nets rerouted against the ECO's own target of 300;
-- `mutants`: two `[[mutants.keep]]` entries named modules that flattening
-  leaves without instances (`dpc_sync`, `dpc_sram_*`), since removed;
-- `record`: no recorded figures for the ECO yet, since recorded.
-
-The first three stand in `signoff/pending`. A second whole sign-off of the
-same database, with those rows and the mended configuration, gave SIGNOFF
-FAIL with 26 checks passing (`mutants` 15 of 15 among them), `slack`,
-`electrical` and `goals` open, and `record` failing on the one figure that
-the record run had left out (`bench_pixels_per_cycle`), since recorded too;
-a whole run after that has not been made. Their cause is that the ECO
-times the copied cones' new nets with pin loads alone until routing, and the
-room logic between the read port and the fetchers came out with long routed
-wires (run record Release 1.2: the stray-beat ECO). Own checks on `stray-7`
-all pass: no removed cell at any stage of the ECO, `check_floorplan: passed`,
-SLVT 11.6% of 54,515 instances, `RESET XCHECK PASS` on the patched RTL and
-`SCAN SHIFT PASS` through all 40 chains, and the port registers lie within
-29.5 ps (`core_clk`) and 28.2 ps (`pix_clk`) of their clock's mean at SS.
-The hand-off views of release 1.2 are built from its database by
-`make views-stray`; they carry the setup miss.
-
-| ECO figure (`[frozen]`, run `stray-7`) | Target | Measured |
-|---|---|---|
-| Cells added | at most 200 (85 cone cells, 65 taps, delay and repair buffers) | 173 |
-| Cells removed | at most 40 | 29 (the old data-input logic and the hold buffers on `axi_rid`) |
-| Cells resized | none set | 0 |
-| Cells moved | 0 | 0 |
-| Nets rerouted | at most 300 | **455** |
-| Ports, pins, pin order, outline, placement, clock tree | unchanged | unchanged (`frozen` passes) |
-
+Release 1.1 stays signed off at commit 86da1a1: run `route-10` rebuilt it
+from an empty build folder with SIGNOFF PASS and every own check passing.
+Release 1.2 was an ECO of release 1.1 and is superseded; its patches and
+edit scripts stay in `eco/`, with `signoff/multihull_dpc_stray.toml`,
+outside the build and CI, and run at commit a9c5961 (`make stray` and
+`make views-stray` there).
 
 The design is one flat level, so the sign-off timing is the flat timing.
 
-| Target | Specification | Release 1.1 (`route-10`) | Release 1.2 (`stray-7`) |
+| Target | Specification | Release 1.3 (`route-12`, `eco-12`) | Release 1.1 (`route-10`) |
 |---|---|---|---|
 | Throughput once primed | 2 pixels a core cycle | 2.000 (`+test=workload`) | 2.000 |
-| Setup, func (5% OCV, 3% uncertainty) | met | +22.2 ps at SS, +132.4 at TT, +167.4 at FF | **-145.8 ps at SS** (4 endpoints, `axi_arid[3]` to `capture_id`), +41.4 at TT, +106.5 at FF |
-| Hold, func | met | +21.1 ps at SS, +13.7 at TT, +2.0 at FF | +21.4 ps at SS, +14.6 at TT, +6.9 at FF |
-| Setup and hold, scan_shift | met | setup +270.0 ps at SS; hold +2.0 ps at FF | setup +269.6 ps at SS; hold +2.9 ps at SS and FF |
-| Port registers against their clock's mean at SS | within 30 ps | core_clk 29.7 ps, pix_clk 28.2 ps | core_clk 29.5 ps, pix_clk 28.2 ps |
-| Slew at every pin | at most 320 ps | none over (worst 293.3 ps at SS) | **one pin over**: `stray_eco_134/D` at 400.8 ps at SS |
+| Setup, func (5% OCV, 3% uncertainty) | met | +28.2 ps at SS, +114.4 at TT, +147.1 at FF | +22.2 ps at SS, +132.4 at TT, +167.4 at FF |
+| Hold, func | met | +21.3 ps at SS, +15.4 at TT, +9.2 at FF | +21.1 ps at SS, +13.7 at TT, +2.0 at FF |
+| Setup and hold, scan_shift | met | setup +308.0 ps at SS; hold +8.3 ps at FF | setup +270.0 ps at SS; hold +2.0 ps at FF |
+| Port registers against their clock's mean at SS | within 30 ps (sign-off's bar: 50 ps) | **missed**: core_clk 94.2 ps (`u_event_router.dmc_src[2]`, open in `signoff/pending`), pix_clk 8.2 ps | core_clk 29.7 ps, pix_clk 28.2 ps |
+| Slew at every pin | at most 320 ps | none over (worst 289.5 ps at SS) | none over (worst 293.3 ps at SS) |
 | Clock pins, slew at TT | at most 60 ps | 28.0 ps worst | 28.0 ps worst |
-| SRAM clock pins ahead of the register mean (review R7) | 40 to 60 ps at SS | 38.6 to 54.5 ps at the tree (one macro 1.4 ps short) | unchanged (no clock cell touched) |
-| Synthesised cells | about 50,000 | 47,766 (54,371 placed) | 48,114 in the patched synthesis; 54,515 placed |
-| Removed cells of the cell list | none in any netlist | none, synthesis to the final database | none, at every stage of the ECO |
-| Die and core | rectangle of 1.6:1 | die 263.52 x 166.32 µm, core 259.2 x 162.0 µm | unchanged (`[frozen]` outline) |
-| Utilisation | 52% at the start | 51.7% synthesised, 55.7% routed | 55.8% routed |
-| Scan chains | 40, at most 300 flops, balanced | 37 of 239 or 240 (core_clk), 3 of 197 or 198 (pix_clk), all shifted clean | unchanged chains, all shifted clean |
-| SLVT share | at most 35% of instances | 11.6% | 11.6% |
-| Static IR drop per rail | at most 2% | 1.53% VDD, 1.36% VSS | 1.53% VDD |
+| SRAM clock pins ahead of the register mean (review R7) | 40 to 60 ps at SS | 46.7 to 64.9 ps in the final report (the FIFO's write clock 4.9 ps beyond) | 38.6 to 54.5 ps at the tree (one macro 1.4 ps short) |
+| Synthesised cells | about 50,000 | 48,970 (56,044 placed) | 47,766 (54,371 placed) |
+| Removed cells of the cell list | none in any netlist | none, synthesis to the ECO's final database | none, synthesis to the final database |
+| Die and core | rectangle of 1.6:1 | die 263.52 x 166.32 µm, core 259.2 x 162.0 µm | the same |
+| Utilisation | 52% at the start | 56.1% routed | 51.7% synthesised, 55.7% routed |
+| Scan chains | 40, at most 300 flops, balanced | 40 of 197 to 240 flops (9,449 scan flops), all shifted clean | 37 of 239 or 240 (core_clk), 3 of 197 or 198 (pix_clk), all shifted clean |
+| SLVT share | at most 35% of instances | 10.9% | 11.6% |
+| Supply layers | signals on M1 to M7, power on M8 and M9 | **missed**: VDD and VSS straps on M7, 0.288 µm wide, 10.7% of M7's width (`supply_layers` in `signoff/pending`) | the same M7 straps (not checked then) |
+| Static IR drop per rail | at most 2% | 1.53% VDD, 1.29% VSS | 1.53% VDD, 1.36% VSS |
 | DRC, LVS | clean | clean (`drc`: 258 rules of the deck; `lvs` traced metal and vias to the cells' pins, the kit having no LVS deck) | clean |
-| Equivalence | proved | with the synthesised netlist: all; with the RTL: all but 9 of 9,757 registers, those on 64 random runs | with the patched synthesis: all; with the patched RTL: all |
-| Power at the workload | none set | 117.8 mW, 105.2 mW of it in the macros (estimate) | 117.8 mW (estimate) |
+| Equivalence | proved | with the synthesised netlist: all; with the RTL: all but 11 of 9,758 registers, those on 64 random runs | with the synthesised netlist: all; with the RTL: all but 9 of 9,757 registers |
+| Mutants | caught | 30 of 30 (20 of 20 control) | not kept in this table |
+| Power at the workload | none set | 118.1 mW, 105.2 mW of it in the macros (estimate) | 117.8 mW, 105.2 mW of it in the macros (estimate) |
 
-The release 1.1 figures are `route-10`'s sign-off, equal to `route-8`'s
-(commit 1a6104f's flow and constraints, unchanged since) and kept in
-`runs/signoff.csv`. The release 1.2 figures are run `stray-7`'s sign-off, on the database that `make stray` built at commit 35346ea (its sign-off configuration as at this commit). Coverage
-and mutants of release 1.1 are measured in CI, and the ECO's sign-off draws
-its mutants from the units that the patch changes.
+The release 1.3 figures are the sign-off of `eco-12`'s database with
+`--record`, kept in `runs/signoff.csv`; the SRAM clock offsets come from the
+final stage's report of the same database, and the Vt share, the scan shift
+and the floorplan check from the project's own checks on it. The release 1.1
+figures are `route-10`'s sign-off, equal to `route-8`'s.
 
 ## Tools
 
@@ -144,25 +112,25 @@ make ci
 
 `.ci/run` installs what is missing and calls it. It runs
 `signoff run signoff/multihull_dpc.toml --only lock,design,bench,mutants,coverage`,
-the bench of release 1.2's patched copy
-(`signoff run signoff/multihull_dpc_stray.toml --only design,bench`), the
-four-state reset check, the removed-cell check and its failing case, the
-flow through detailed placement (which fails on an unconstrained endpoint, a
-constraint that matches nothing, an illegal macro or an unconnected supply),
-the floorplan and scan target check and its failing case, the Vt count, and
+the four-state reset check and its failing case, the removed-cell check and
+its failing case, the sign-off comparison's failing case, the flow through
+detailed placement (which fails on an unconstrained endpoint, a constraint
+that matches nothing, an illegal macro or an unconnected supply), the
+floorplan and scan target check and its failing case, the Vt count, and
 `signoff run --early` on the placed database.
 
-`make signoff` builds release 1.1 from a clean checkout to GDS and its
-hand-off views, then release 1.2 (`make stray`: the patched copy, its
-synthesis and the ECO on release 1.1's routed database) and its views, and
-runs the whole sign-off and the project's own checks on both: the
-removed-cell check on every stage, the floorplan and scan targets, the Vt
-count, the four-state reset check (on the patched RTL for release 1.2) and
-the scan shift through all 40 chains. Release 1.1 took about 1 h 30 min to
-the final stage on 14 threads in `route-10` (3 h 20 min with its sign-off in
-`route-9`, with ECO runs beside it), the ECO stage about 50 minutes, and each
-sign-off about 25 minutes. `make signoff` as a whole has not been run from a
-clean checkout since release 1.2 was added.
+`make signoff` builds the release from a clean checkout: the flow to the
+routed database and its final stage, the timing ECO on it (`make eco`), the
+hand-off views (`make views`), then the whole sign-off of the ECO's database
+and the project's own checks: the removed-cell check on every stage, the
+floorplan and scan targets, the Vt count, the four-state reset check and the
+scan shift through all 40 chains. For release 1.3, `make views
+NUM_CORES=14` ran from an empty build folder (run `route-12`, 2 h 2 min to
+the final stage); once the ECO's first try was stopped and its scripts
+changed, `make views` ran again from the ECO stage (`eco-12`, 57 minutes,
+and 2 minutes of views). The sign-off with `--record` (36 minutes on ten
+threads) and the own checks were then run one by one. `make signoff` as one
+command has not been run since the ECO joined it.
 
 ## Layout of the repository
 
@@ -173,7 +141,7 @@ clean checkout since release 1.2 was added.
 | `tb/` | self-checking top-level testbench and the two-clock macro model |
 | `tests/` | own checks (reset X check, scan shift) and their test cases |
 | `flow/` | ORFS configuration, constraints by mode, the Tcl hooks and the timing ECO stage |
-| `eco/` | release 1.2: the RTL and bench patches, the functional ECO on the routed database |
+| `eco/` | release 1.2's RTL and bench patches and its functional ECO, run at commit a9c5961 |
 | `scripts/` | cell-list script and the project's own checks |
 | `signoff/` | sign-off configuration, locked limits and open items |
 | `doc/` | specification, interface, integration notes, design review |
@@ -181,24 +149,55 @@ clean checkout since release 1.2 was added.
 
 ## Known weaknesses
 
-- The port registers keep little margin against the specification's 30 ps:
-  29.7 ps (`core_clk`, `u_axi_read.capture_data[26]`) and 28.2 ps (`pix_clk`,
-  `vid_su_first[11]`) at SS in `route-8`. The port step after the tree and
-  after global routing only trims early registers and moves late ones onto a
-  nearby earlier leaf net of their own gate; in `route-8` two late registers
-  had no such net within 30 µm, and detailed routing still moves the clock
-  arrivals by some picoseconds after the last step. Up to release 1.0 the
-  step left out the registers that drive output ports (it read their paths
-  from the wrong end), which held both worst port registers of `route-7`.
-- Hold at FF keeps 2.0 ps in `route-8`, in both modes, on the path from
-  plane 0's staging register `data[134]` into the AXI read port's entry
-  register `entry0_data[5]`; setup at SS keeps 22.2 ps. Global routing read
-  +43.9 ps of setup, and detailed routing took 21.7 ps of it.
+- One port register misses both the specification's 30 ps and sign-off's
+  50 ps: `u_event_router.dmc_src[2]` reads 97.5 ps after the `core_clk`
+  register mean at SS in `route-12` (open in `signoff/pending`). It sits by
+  its pin at the south-east corner, at the end of a 150 µm branch of the tree
+  behind a repair buffer, among registers of the line buffer's gated clock,
+  so the port step after the tree and the timing ECO found no leaf net of its
+  own tree near it (route-11 had the same register at 69.1 ps). Mending it
+  needs a new layout. The `pix_clk` port registers lie within 8.2 ps.
+- Supply metal on M7 misses the layer target: the grid's VDD and VSS straps
+  on M7 (0.288 µm, one of each net every 5.4 µm, every 2.7 µm over the pixel
+  FIFO) take 10.7% of M7's width over the core. Grids without M7 missed the
+  static drop limit of 2% at sign-off on route-11's database (7.0% and 12.0%
+  with pdngen's M8 straps, 5.1% and 4.7% with an M8 strap over every rail),
+  and no M8 mesh over the macros that follows their own bar pitch has been
+  tried (run record Release 1.3, section Supply metal on M7).
+- Hold at FF keeps 9.2 ps in the functional mode (plane 0's staging
+  register `data[229]` into the scan input of the read port's
+  `capture_data[151]`) and 8.3 ps in the shift mode (from `scan_in[39]`).
+  The ECO repairs hold to 5 ps, and the database before it missed the
+  shift mode at FF by 1.2 ps. A chip-level re-timing of the block with other
+  parasitics may eat that margin.
+- The timing ECO routes on a routed database. There the router's first pass
+  searches the whole block (16 to 18 minutes here), and with the clock nets'
+  routed wires left in place it stayed at 230 to 280 M1 and M2 spacing
+  violations near the gated clocks' root nets (eco-11, eco-12a), whose cause
+  was not established; the stage therefore routes every clock net with a
+  non-default rule again from its guides. The ECO repairs slew at a 10%
+  margin and hold at 5 ps on the extracted parasitics, with the new nets at
+  their pin loads until routing.
+- The flow's own final report times every path with the scan controls free at
+  the functional period, which no sign-off mode does, and reads setup at SS
+  of -183.8 ps there (`route-12`'s ECO database) on shift paths; the flow's
+  repair and the ECO's report time setup with the controls held low, as
+  sign-off's `func` mode does.
+- The frame number in the pixel FIFO is one bit. It tells an abandoned
+  frame's first word from the next frame's only because the generator also
+  forgets a held first word when a start answer arrives, and because the
+  answer reaches the generator before the answered frame's first word does.
+  `abandoned_twice` (two starved repeats in a row) and `shortest_compose`
+  (the shortest composition path) pass, and the second fails once the answer
+  is delayed by nine or more pixel clocks, so the order holds by about eight
+  pixel clocks at the specified clocks; other clock ratios were not run.
+- The block does not reject `vrr_lead` = 0, which the interface forbids;
+  with it, a repeated frame lasts `vtotal_max` + 1 lines.
 - The route gate repairs slew with the scan controls free at a 30% margin,
   chosen on `route-7`, where no pin estimated under 224 ps read over
   300.8 ps extracted and one functional net read 1.34 times its estimate. A
   net whose extracted slew exceeds its estimate by more than 1.43 times would
-  still miss; `route-8`'s worst pin reads 293.3 ps.
+  still miss; the ECO's slew repair on the extracted parasitics covers those.
 - The flow repairs functional setup with the scan controls held low, as
   sign-off's `func` mode times it, and hold with them free and then in the
   `scan_shift` mode. The shift constraints also time the functional D inputs
@@ -207,51 +206,32 @@ clean checkout since release 1.2 was added.
   from +50.0 to +3.6 ps), and functional setup is repaired again after it by
   moves that keep hold buffers.
 - The flow's global-route estimate reads setup better than extraction (by
-  up to 44 ps in `route-6`, on the write data into the plane-buffer macros),
-  so the flow repairs setup with a 50 ps margin and slew with a 20% margin.
-- The timing ECO stage (`make eco`, then `make eco-signoff`) ran on `route-8`
-  (eco-8b) and took 1 h 58 min on eight threads for 130 cells, because its
-  edit took the wires off the nets of every cell beside a changed one (779
-  nets) to avoid DRT-1231. Its database was not released. The functional ECO
-  of release 1.2 takes the wires off the changed nets alone and meets the
-  same DRT-1231 (net7431, untouched) with one restart.
-- The functional ECO names the registers that the patch changes
-  (`STRAY_REGISTERS` in the Makefile) rather than finding them, because ABC
-  maps the whole design anew for any change, so the two syntheses share
-  almost no gate structure outside the registers. A register left off the
-  list would leave the database with its old function; sign-off's `equiv`
-  check against the patched synthesis is what shows that none was.
-- The ECO's new nets are timed with their pin loads alone until routing.
-  In `stray-5` that let the cones load far registers' nets, and the routed
-  database missed setup at SS by 295 ps and slew on 29 pins; `stray-7`
-  reads each database net through a buffer at its driver. A second repair
-  round on the routed database's extracted parasitics was tried and could not
-  buffer those nets (`makeBufferedNet failed`, and with release 1.1's cells
-  held, RSZ-3006), so it is not part of the stage.
+  up to 44 ps in `route-6`, on the write data into the plane-buffer macros;
+  +26.1 ps at global route against +23.9 ps extracted in `route-12`), so the
+  flow repairs setup with a 50 ps margin and slew with a 20% margin.
 - The static drop is judged at the typical corner, as sign-off does. The kit
   gives no temperature coefficient for its metal, so the drop at SS and 100 C
   is estimated (about 11 mV on the worst macro, limit 12.6 mV) and not
   measured. Electromigration is not judged, because the kit gives no current
-  limits. The grid's review finished after run route-6 had started, and it
-  changed the derivation, not the grid.
-- In the `rtl` check, nine bits of the blend stages' `stage2_src_carry`
-  (bit 17) rest on 64 random runs of 20,000 cycles rather than a proof
-  (`route-8`; seven in `route-7`).
-- Synthesis removes 193 register bits of the RTL as constant (the edge bits
-  of the blend multipliers' carry-save stages, `axi_arid[2]`) and 93 that
-  nothing reads (87 bits of the ring's packet register, plane 0's alpha). The
-  pixel crossing reset is synchronised twice into `core_clk`, and Yosys
-  merges the two chains. The RTL was not changed for these.
-- One mutant survives: a fetcher's staging `last` bit stuck at 0 in slot 0.
-  No legal AXI sequence can show it, because slot 0 only ever holds the first
-  beat of a two-beat burst (run record Closure of the sign-off misses).
+  limits.
+- In the `rtl` check, 11 of 30,692 compare points of the blend stages'
+  `stage2_src_carry` (bit 17) rest on 20,000 random cycles rather than a
+  proof (`route-12`).
+- In release 1.1's synthesis, 193 register bits of the RTL were removed as
+  constant (the edge bits of the blend multipliers' carry-save stages,
+  `axi_arid[2]`) and 93 that nothing reads (87 bits of the ring's packet
+  register, plane 0's alpha); release 1.3's synthesis was not counted
+  again. The pixel crossing reset is synchronised twice into `core_clk`, and
+  Yosys merges the two chains. The RTL was not changed for these.
+- One mutant survived the full mutant run of release 1.1: a fetcher's staging
+  `last` bit stuck at 0 in slot 0. No legal AXI sequence can show it,
+  because slot 0 only ever holds the first beat of a two-beat burst (run
+  record Closure of the sign-off misses). In `route-12`'s sign-off the
+  `mutants` check killed every mutant that it drew.
 - The outcome of a pixel reset during a take rests on reading the RTL only.
-- In release 1.1, a read beat for an ID that the block issued but has
-  nothing outstanding on (an AXI violation by the fabric) stalls the read
-  port or is taken as data, and a stray `rlast` beat on an idle fetcher
-  wraps its outstanding count to 255, which stops that fetcher until a core
-  reset (read from the RTL, not simulated). Release 1.2 drops such beats. In
-  both, a ring packet behind a blocked fetcher beat has no latency bound.
+- A ring packet behind a blocked fetcher beat has no latency bound. Release
+  1.1, unlike 1.2 and 1.3, stalls the read port or takes as data a read beat
+  for an ID with nothing outstanding.
 - The interface states that the read-port rotation starts at fetcher 0 after a
   core reset; no test can show it at the ports, because only the ring reader
   can be waiting then.
