@@ -157,6 +157,9 @@ command has not been run since the ECO joined it.
   so the port step after the tree and the timing ECO found no leaf net of its
   own tree near it (route-11 had the same register at 69.1 ps). Mending it
   needs a new layout. The `pix_clk` port registers lie within 8.2 ps.
+- The pixel FIFO's write clock is 64.9 ps ahead of the `core_clk` register
+  mean at SS in the final stage's report of `eco-12`, 4.9 ps beyond the 40 to
+  60 ps that review R7 set; hold at its inputs is met in sign-off.
 - Supply metal on M7 misses the layer target: the grid's VDD and VSS straps
   on M7 (0.288 µm, one of each net every 5.4 µm, every 2.7 µm over the pixel
   FIFO) take 10.7% of M7's width over the core. Grids without M7 missed the
