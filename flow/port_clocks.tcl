@@ -5,6 +5,10 @@
 # the tree reaches the free-running port registers about 40 ps ahead of the gated majority, so early ones
 # get a trim buffer on their own branch of the leaf net; once none is early, late ones move to an earlier leaf
 # net of the same clock gate or free-running trunk nearby, which clocks them with the same edge
+# a late register with no such leaf net within reach moves, cell and clock pin, to the leaf net of its gate or
+# trunk that lies nearest its port pin, among that net's registers, since it would stay late otherwise: in
+# route-12 a port register that headed a scan chain was drawn to its scan input pin, 178 um from its port
+# pin, where only another gate's leaves lay, and read 97.5 ps after the core_clk mean at SS
 # set before sourcing: port_window (default 20 ps), port_parasitics (-placement), port_stage (name tag), and
 # port_refresh, a script run after each round's changes (after global routing: legalise and route them, so
 # that the next estimate has routes for every net)
@@ -27,15 +31,26 @@ set trim_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 
 set port_inputs [get_ports {axi_arready axi_rvalid axi_rid[*] axi_rdata[*] axi_rresp[*] axi_rlast vid_link_ready}]
 set port_outputs [get_ports {axi_* vid_* evt_*}]
+# each port register with the ports that its paths start or end at
+proc port_bterms {path_end} {
+  set bterms {}
+  foreach pin [[$path_end path] pins] {
+    set bterm [[ord::get_db_block] findBTerm [get_full_name $pin]]
+    if {$bterm ne "NULL"} {
+      lappend bterms $bterm
+    }
+  }
+  return $bterms
+}
 set port_registers {}
 foreach path_end [find_timing_paths -from $port_inputs -path_delay max -group_path_count 20000 -endpoint_path_count 1] {
-  dict set port_registers [get_full_name [[[$path_end vertex] pin] instance]] 1
+  dict lappend port_registers [get_full_name [[[$path_end vertex] pin] instance]] {*}[port_bterms $path_end]
 }
 foreach path_end [find_timing_paths -to $port_outputs -path_delay max -group_path_count 20000 -endpoint_path_count 1] {
   # the path's pins run from the port back to the register's clock pin and on through the tree
   foreach pin [[$path_end path] pins] {
     if {[sta::is_clock $pin]} {
-      dict set port_registers [get_full_name [$pin instance]] 1
+      dict lappend port_registers [get_full_name [$pin instance]] {*}[port_bterms $path_end]
       break
     }
   }
@@ -74,6 +89,40 @@ proc port_clock_driver_xy {net} {
   return ""
 }
 
+# the middle of a leaf net's registers
+proc port_clock_sinks_xy {net} {
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [string match SDF* [[[$iterm getInst] getMaster] getName]]} {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  if {![llength $xs]} {
+    return [port_clock_driver_xy $net]
+  }
+  return [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+}
+
+# the middle of a register's port pins, or the register itself where it has none
+proc port_pin_xy {inst bterms} {
+  set xs {}
+  set ys {}
+  foreach bterm $bterms {
+    foreach bpin [$bterm getBPins] {
+      set box [$bpin getBBox]
+      lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+      lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+  }
+  if {![llength $xs]} {
+    return [$inst getLocation]
+  }
+  return [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+}
+
 for {set round 0} {$round < 6} {incr round} {
   estimate_parasitics $port_parasitics
   sta::worst_slack_cmd max
@@ -103,7 +152,7 @@ for {set round 0} {$round < 6} {incr round} {
       if {$offset < -$port_window} {
         dict lappend early [$net getName] $iterm
       } elseif {$offset > $port_window && ![string match port_trim_* [$net getName]]} {
-        lappend late [list $iterm $offset]
+        lappend late [list $iterm $offset $inst]
       }
     }
   }
@@ -112,6 +161,7 @@ for {set round 0} {$round < 6} {incr round} {
   # registers lie nearest the mean, within the window and at least half the window earlier than it, one register
   # a net and round
   set moved 0
+  set relocated 0
   if {[dict size $early] == 0} {
     set roots [dict create]
     foreach {net_name offsets} $net_offsets {
@@ -127,25 +177,53 @@ for {set round 0} {$round < 6} {incr round} {
     }
     set taken [dict create]
     foreach entry [lsort -real -decreasing -index 1 $late] {
-      lassign $entry iterm offset
+      lassign $entry iterm offset sta_name
       set root [port_clock_root [$iterm getNet]]
       if {$root eq "" || ![dict exists $roots $root]} {
         continue
       }
-      lassign [[$iterm getInst] getLocation] x y
+      set inst [$iterm getInst]
+      lassign [$inst getLocation] x y
+      lassign [port_pin_xy $inst [lsort -unique [dict get $port_registers $sta_name]]] px py
       set best ""
       set best_offset 1.0
+      set in_reach 0
+      set nearest ""
+      set nearest_distance 1e9
       foreach candidate [dict get $roots $root] {
         lassign $candidate net mean_offset
-        if {[dict exists $taken [$net getName]] || $mean_offset > $offset - $port_window / 2} {
+        if {$mean_offset > $offset - $port_window / 2} {
           continue
         }
         lassign [port_clock_driver_xy $net] nx ny
         set distance [expr {(abs($nx - $x) + abs($ny - $y)) / double($block_dbu)}]
+        if {$distance <= $port_reach} {
+          set in_reach 1
+        }
+        if {[dict exists $taken [$net getName]]} {
+          continue
+        }
         if {$distance <= $port_reach && abs($mean_offset) < $best_offset} {
           set best $net
           set best_offset [expr {abs($mean_offset)}]
         }
+        lassign [port_clock_sinks_xy $net] sx sy
+        set pin_distance [expr {abs($sx - $px) + abs($sy - $py)}]
+        if {$pin_distance < $nearest_distance} {
+          set nearest $net
+          set nearest_distance $pin_distance
+        }
+      }
+      if {!$in_reach && $nearest ne ""} {
+        # no leaf net within reach, taken or not: the register goes among the registers of the leaf net nearest
+        # its pin
+        set best $nearest
+        lassign [port_clock_sinks_xy $nearest] sx sy
+        $inst setLocation $sx $sy
+        $inst setPlacementStatus PLACED
+        incr relocated
+        utl::report [format "Port register %s moved %.1f um to leaf net %s" [$inst getName] \
+          [expr {(abs($sx - $x) + abs($sy - $y)) / double($block_dbu)}] [$nearest getName]]
       }
       if {$best ne ""} {
         $iterm disconnect
@@ -156,7 +234,7 @@ for {set round 0} {$round < 6} {incr round} {
     }
   }
 
-  utl::report "Port register clocks$port_stage, round [expr {$round + 1}]: [dict size $early] leaf nets trimmed, $moved of [llength $late] late registers moved, worst [format %.1f [expr {$worst * 1e12}]] ps off"
+  utl::report "Port register clocks$port_stage, round [expr {$round + 1}]: [dict size $early] leaf nets trimmed, $moved of [llength $late] late registers moved ($relocated to a leaf net out of reach), worst [format %.1f [expr {$worst * 1e12}]] ps off"
   if {[dict size $early] == 0 && $moved == 0} {
     break
   }
