@@ -14,7 +14,7 @@ The block is implemented flat as one level, ``multihull_dpc``, on ASAP7
 restricted by the yield-approved cell list. It runs on ``core_clk`` at 1.0 GHz
 and ``pix_clk`` at 350 MHz, which are asynchronous to each other. With
 ``PLANES`` = 3 it contains 48,970 cells at synthesis and 16 SRAM macros.
-This specification describes release 1.3, which drops and reports stray read
+This specification describes release 1.4, which drops and reports stray read
 beats (section Read returns) and numbers the frames in the pixel FIFO
 (section Busy compositor). How release 1.1 differs is given in Multihull-DPC
 integration notes, section AXI port. What
@@ -1414,9 +1414,10 @@ SS and 28 ps at FF. The clock-to-output of the launching flop covers that
 alone, so the 1,636 SRAM data, address and control inputs
 (9 x 74 + 6 x 138 + 142) need no hold buffers. The read paths gain the same
 time, and the address and write-data paths, which are short, give it up.
-After the tree of run route-6 the macro clock pins lie 38.5 to 54.4 ps ahead
-of the mean at SS and 18.9 to 48.9 ps at FF, and timing repair put 9 hold
-buffers on macro inputs.
+In release 1.4 (the final stage's report of run eco-13) the macro clock
+pins lie 44.7 to 66.1 ps ahead of the mean at SS and 30.5 to 44.4 ps at FF;
+the pixel FIFO's write clock, at 66.1 ps, is the only one beyond 60 ps, and
+one hold buffer lies on a macro input.
 
 After the tree, each leaf buffer is moved to the centroid of its registers,
 together with the tree builder's dummy loads, because the builder leaves some
@@ -1435,7 +1436,12 @@ alone, and the step repeats until none is left (``flow/port_clocks.tcl``).
 Once none is early, a port register more than 20 ps late moves to the leaf
 net of its own clock gate (or of the free-running trunk) within 30 µm whose
 registers lie nearest the mean, within 20 ps of it and at least 10 ps earlier
-than the register; each net takes one register a round. The port registers are
+than the register; each net takes one register a round. A late port register
+with no leaf net of its own clock gate or trunk within 30 µm, taken or not,
+moves, cell and clock pin, among the registers of that gate's or trunk's leaf
+net that lies nearest its port pin, and timing repair follows; the placer can
+leave a port register far from its pin, as it does a scan chain's first
+register, which its scan input draws. The port registers are
 the registers that capture an input port and those that launch an output
 port. The step runs after the tree on placement parasitics and again after
 global routing on its parasitics, because routing moves the clock arrivals:

@@ -172,8 +172,8 @@ four threads) and gave SIGNOFF FAIL with 26 checks passing, ``drc``,
    fail cell_area_um2: 8384.3, recorded as 8219.8 (within 164)
 
 ``record`` compared the figures with release 1.1's, and setup at SS kept
-23.9 ps. The late port register drives ``dmc_src[2]`` on the south edge at
-x = 250 µm, and its leaf buffer hangs behind a repair buffer at the end of a
+23.9 ps. The late port register, which drives ``dmc_src[2]`` (pin on the
+south edge at x = 90.8 µm), lies at x = 250 µm, and its leaf buffer hangs behind a repair buffer at the end of a
 150 µm branch from x = 103 µm; every other clock net within 60 µm belongs
 to the line buffer's gated clock, so no leaf net of its own tree lay near
 (route-11 had the same register, 69.1 ps late).

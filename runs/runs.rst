@@ -620,3 +620,27 @@ are in ps. A dash marks a figure the run did not produce.
      - 48,970 / 56,044
      - - / 56.1%
      - Release 1.3: frame numbers, stray beats and the supply layers
+   * - route-13
+     - 3
+     - release 1.4 from an empty folder by one ``make signoff``, through the final stage; port step moved one register 157.7 µm
+     - +25.3 (ECO's timing before its edit; +33.9 at global route)
+     - 0.0
+     - -
+     - +0.3 (FF, ECO's timing before its edit)
+     - 0
+     - 0
+     - 48,970 / 56,052
+     - - / 56.1%
+     - Release 1.4: a port register far from its tree
+   * - eco-13
+     - 3
+     - timing ECO on route-13 (19 cells) in the same ``make signoff``; release 1.4 (SIGNOFF PASS)
+     - +25.3
+     - 0.0
+     - -
+     - +5.3 (func and scan_shift FF)
+     - 0
+     - 0
+     - 48,970 / 56,071
+     - - / 56.1%
+     - Release 1.4: a port register far from its tree

@@ -13,8 +13,8 @@ clock and 16 SRAM macros (`PLANES` = 3).
 
 ![Routed layout](runs/routed.png)
 
-The picture is release 1.3's routed layout (run `route-12` with its timing
-ECO `eco-12`) with the routing on M1 to M4 alone, so that the macros and
+The picture is release 1.4's routed layout (run `route-13` with its timing
+ECO `eco-13`) with the routing on M1 to M4 alone, so that the macros and
 their channels show: the nine plane-buffer macros under the AXI strip in the
 north, the six line-buffer macros in the south-east and the pixel FIFO on the
 east edge. The M5 to M7 routing and the M7 to M9 supply grid are hidden.
@@ -25,78 +25,87 @@ east edge. The M5 to M7 routing and the M7 to M9 supply grid are hidden.
 |---|---|---|---|---|
 | 1.0 | first routed release | 929c7a4 | `route-7` | open: 35 slew misses, port registers 2 ps beyond 30 ps |
 | 1.1 | first signed-off release | 86da1a1 | `route-8`, rebuilt as `route-10` | **SIGNOFF PASS** |
-| 1.2 | release 1.1 with stray read beats dropped, as an ECO on its routed database; superseded by release 1.3 | a9c5961 | `stray-7` | not signed off: setup at SS -145.8 ps, one slew pin |
-| 1.3 | stray beats and frame numbers in the RTL, new layout from synthesis | this commit | `route-12`, ECO `eco-12` | **SIGNOFF OPEN**, not signed off: one port register over the skew limit, listed in `signoff/pending` |
+| 1.2 | release 1.1 with stray read beats dropped, as an ECO on its routed database; superseded | a9c5961 | `stray-7` | not signed off: setup at SS -145.8 ps, one slew pin |
+| 1.3 | stray beats and frame numbers in the RTL, new layout from synthesis; superseded | d22cb75 | `route-12`, ECO `eco-12` | SIGNOFF OPEN, not signed off: one port register 94.2 ps after its clock's mean |
+| 1.4 | release 1.3's RTL laid out again, with late port registers moved onto their own tree | this commit | `route-13`, ECO `eco-13` | **SIGNOFF PASS** |
 
-Release 1.3 is not signed off. It is a new layout from synthesis of the RTL
-that drops and reports stray read beats (integration notes, section Stray
-beats) and writes each frame's one-bit number into its first pixel-FIFO word,
-so that no word of an abandoned frame opens a later frame (specification,
-section Busy compositor). Run `route-12` built it from an empty build folder
-with `make views NUM_CORES=14` at commit 205fb89, whose RTL and flow up to the
-timing ECO are this commit's: 2 h 2 min to the routed database and its final stage (detailed
-routing 62 minutes, converged to 0 violations), then the timing ECO on the
-routed database, its final stage and the hand-off views. The ECO's first try
-(`eco-12a`, commit 205fb89's ECO scripts) was stopped with detailed routing stuck at 234 violations; in
-`eco-12` the clock nets with a non-default rule are routed again from their
-guides as well (this commit's ECO scripts), and the ECO took 57 minutes
-(edit 5, routing 42, final stage and GDS 10). It added eight cells (two slew and six hold buffers) and moved
-no port register.
+Release 1.4 is signed off. It is a new layout from synthesis of release
+1.3's RTL, which drops and reports stray read beats (integration notes,
+section Stray beats) and writes each frame's one-bit number into its first
+pixel-FIFO word (specification, section Busy compositor). Its flow differs
+from release 1.3's in one step: after the clock tree, a late port register
+with no leaf net of its own clock gate or trunk within 30 µm moves among
+the registers of the leaf net nearest its port pin (specification, section
+Clock trees). Run `route-13` is one `make signoff NUM_CORES=12` in a clean
+clone of commit 9338651, whose RTL, flow and sign-off configuration are this
+commit's, with an empty build folder: 4 h 7 min in all, of which synthesis
+to the routed database and its final stage took 2 h 26 min (detailed routing
+79 minutes, converged to 0 violations), the timing ECO 57 minutes (edit 4,
+routing 45, final stage and GDS 9), the views 3 minutes, the whole sign-off
+on twelve threads 29 minutes and the own checks 5 minutes. The ECO added 19
+cells (one slew buffer, 18 hold buffers) and moved no port register.
 
-Its sign-off (`signoff run signoff/multihull_dpc.toml -j 10 --record`, on
-the ECO's database) gave SIGNOFF FAIL with 27 checks passing and `clocks` failing on one port register
-(`u_event_router.dmc_src[2]`, 94.2 ps after the `core_clk` register mean
-at SS against sign-off's 50 ps). With that item listed in `signoff/pending`,
-a second whole run (no `--record`) gave SIGNOFF OPEN with 28 checks passing (`record` among them) and `clocks` open. Setup and hold are met in
-both modes at every corner (+28.2 ps of setup at SS, +8.3 ps of hold at FF in
-the shift mode), no pin is over the slew limit, and `drc`, `lvs`, `ir`,
-`equiv`, `rtl`, `gatesim`, `bench` (16 of 16), `coverage` and `mutants` (30
-of 30) pass; `frozen`, `antenna`, `rebuilt`, `levels` and `faults` had
-nothing to judge. The own checks gave: no removed cell at any stage, synthesis to the ECO's final
+That run's sign-off of the ECO's database gave `SIGNOFF PASS multihull_dpc:
+28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults`
+(`lock` is not applicable in a clone outside the project's work area;
+`signoff lock` in the project passed). Setup and hold are met in both modes
+at every corner (+25.3 ps of setup at SS, +5.3 ps of hold at FF in both
+modes), the port registers lie within 30.6 ps (`core_clk`) and 11.6 ps
+(`pix_clk`) of their clock's mean at SS, no pin is over the slew limit, and
+`drc`, `lvs`, `ir`, `equiv`, `rtl`, `gatesim`, `bench` (16 of 16),
+`coverage`, `mutants` (30 of 30) and `record` pass. The own checks in the
+same run gave: no removed cell at any stage, synthesis to the ECO's final
 database; `check_floorplan: passed, 2 failures listed in signoff/pending`
-(the M7 supply straps, below); SLVT 10.9% of 56,044 instances;
-`RESET XCHECK PASS`; and `SCAN SHIFT PASS` through all 40 chains. The
-database before the ECO, signed off on its own, failed hold in the shift
-mode at FF by 1.2 ps on one endpoint and the same port register (run record
-Release 1.3, section Route-12 and its timing ECO).
+(the M7 supply straps, below); SLVT 10.9% of 56,071 instances; `RESET
+XCHECK PASS`; and `SCAN SHIFT PASS` through all 40 chains. Three targets
+are missed although sign-off passes (table below): one port register lies
+30.6 ps from the `core_clk` mean at SS, 0.6 ps beyond the specification's
+30 ps (sign-off's bar is 50 ps); the supply straps on M7 break the
+specification's layer split (`supply_layers`, an own row of
+`signoff/pending`); and the pixel FIFO's write clock is 6.1 ps beyond the
+window of review R7.
 
-Release 1.1 stays signed off at commit 86da1a1: run `route-10` rebuilt it
-from an empty build folder with SIGNOFF PASS and every own check passing.
-Release 1.2 was an ECO of release 1.1 and is superseded; its patches and
-edit scripts stay in `eco/`, with `signoff/multihull_dpc_stray.toml`,
-outside the build and CI, and run at commit a9c5961 (`make stray` and
-`make views-stray` there).
+Release 1.3 (commit d22cb75) is superseded: it was not signed off, because
+one port register, placed far from its port pin, was clocked 94.2 ps after
+the `core_clk` mean (run record Release 1.4). Release 1.1 stays signed off
+at commit 86da1a1: run `route-10` rebuilt it from an empty build folder with
+SIGNOFF PASS and every own check passing. Release 1.2 was an ECO of release
+1.1 and is superseded; its patches and edit scripts stay in `eco/`, with
+`signoff/multihull_dpc_stray.toml`, outside the build and CI, and run at
+commit a9c5961 (`make stray` and `make views-stray` there).
 
 The design is one flat level, so the sign-off timing is the flat timing.
 
-| Target | Specification | Release 1.3 (`route-12`, `eco-12`) | Release 1.1 (`route-10`) |
+| Target | Specification | Release 1.4 (`route-13`, `eco-13`) | Release 1.1 (`route-10`) |
 |---|---|---|---|
 | Throughput once primed | 2 pixels a core cycle | 2.000 (`+test=workload`) | 2.000 |
-| Setup, func (5% OCV, 3% uncertainty) | met | +28.2 ps at SS, +114.4 at TT, +147.1 at FF | +22.2 ps at SS, +132.4 at TT, +167.4 at FF |
-| Hold, func | met | +21.3 ps at SS, +15.4 at TT, +9.2 at FF | +21.1 ps at SS, +13.7 at TT, +2.0 at FF |
-| Setup and hold, scan_shift | met | setup +308.0 ps at SS; hold +8.3 ps at FF | setup +270.0 ps at SS; hold +2.0 ps at FF |
-| Port registers against their clock's mean at SS | within 30 ps (sign-off's bar: 50 ps) | **missed**: core_clk 94.2 ps (`u_event_router.dmc_src[2]`, open in `signoff/pending`), pix_clk 8.2 ps | core_clk 29.7 ps, pix_clk 28.2 ps |
-| Slew at every pin | at most 320 ps | none over (worst 289.5 ps at SS) | none over (worst 293.3 ps at SS) |
-| Clock pins, slew at TT | at most 60 ps | 28.0 ps worst | 28.0 ps worst |
-| SRAM clock pins ahead of the register mean (review R7) | 40 to 60 ps at SS | 46.7 to 64.9 ps in the final report (the FIFO's write clock 4.9 ps beyond) | 38.6 to 54.5 ps at the tree (one macro 1.4 ps short) |
-| Synthesised cells | about 50,000 | 48,970 (56,044 placed) | 47,766 (54,371 placed) |
+| Setup, func (5% OCV, 3% uncertainty) | met | +25.3 ps at SS, +127.6 at TT, +160.8 at FF | +22.2 ps at SS, +132.4 at TT, +167.4 at FF |
+| Hold, func | met | +11.6 ps at SS, +9.7 at TT, +5.3 at FF | +21.1 ps at SS, +13.7 at TT, +2.0 at FF |
+| Setup and hold, scan_shift | met | setup +305.5 ps at SS; hold +5.3 ps at FF | setup +270.0 ps at SS; hold +2.0 ps at FF |
+| Port registers against their clock's mean at SS | within 30 ps (sign-off's bar: 50 ps) | **missed by 0.6 ps**: core_clk 30.6 ps (`u_axi_read.capture_data[114]`), pix_clk 11.6 ps | core_clk 29.7 ps, pix_clk 28.2 ps |
+| Slew at every pin | at most 320 ps | none over (worst 283.5 ps at SS) | none over (worst 293.3 ps at SS) |
+| Clock pins, slew at TT | at most 60 ps | 27.9 ps worst | 28.0 ps worst |
+| SRAM clock pins ahead of the register mean (review R7) | 40 to 60 ps at SS | **missed**: 44.7 to 66.1 ps in the final report (the FIFO's write clock 6.1 ps beyond) | 38.6 to 54.5 ps at the tree (one macro 1.4 ps short) |
+| Synthesised cells | about 50,000 | 48,970 (56,071 placed) | 47,766 (54,371 placed) |
 | Removed cells of the cell list | none in any netlist | none, synthesis to the ECO's final database | none, synthesis to the final database |
 | Die and core | rectangle of 1.6:1 | die 263.52 x 166.32 µm, core 259.2 x 162.0 µm | the same |
 | Utilisation | 52% at the start | 56.1% routed | 51.7% synthesised, 55.7% routed |
 | Scan chains | 40, at most 300 flops, balanced | 40 of 197 to 240 flops (9,449 scan flops), all shifted clean | 37 of 239 or 240 (core_clk), 3 of 197 or 198 (pix_clk), all shifted clean |
 | SLVT share | at most 35% of instances | 10.9% | 11.6% |
 | Supply layers | signals on M1 to M7, power on M8 and M9 | **missed**: VDD and VSS straps on M7, 0.288 µm wide, 10.7% of M7's width (`supply_layers` in `signoff/pending`) | the same M7 straps (not checked then) |
-| Static IR drop per rail | at most 2% | 1.53% VDD, 1.29% VSS | 1.53% VDD, 1.36% VSS |
+| Static IR drop per rail | at most 2% | 1.53% VDD, 1.30% VSS | 1.53% VDD, 1.36% VSS |
 | DRC, LVS | clean | clean (`drc`: 258 rules of the deck; `lvs` traced metal and vias to the cells' pins, the kit having no LVS deck) | clean |
 | Equivalence | proved | with the synthesised netlist: all; with the RTL: all but 11 of 9,758 registers, those on 64 random runs | with the synthesised netlist: all; with the RTL: all but 9 of 9,757 registers |
 | Mutants | caught | 30 of 30 (20 of 20 control) | not kept in this table |
 | Power at the workload | none set | 118.1 mW, 105.2 mW of it in the macros (estimate) | 117.8 mW, 105.2 mW of it in the macros (estimate) |
 
-The release 1.3 figures are the sign-off of `eco-12`'s database with
-`--record`, kept in `runs/signoff.csv`; the SRAM clock offsets come from the
-final stage's report of the same database, and the Vt share, the scan shift
-and the floorplan check from the project's own checks on it. The release 1.1
-figures are `route-10`'s sign-off, equal to `route-8`'s.
+The release 1.4 figures are the sign-off of `eco-13`'s database in run
+`route-13`'s `make signoff`, whose figures a second whole run with
+`--record` wrote into `runs/signoff.csv`; the SRAM clock offsets come from
+the final stage's report of the same database, and the Vt share, the scan
+shift and the floorplan check from the project's own checks in the same
+`make signoff`. The release 1.1 figures are `route-10`'s sign-off, equal to
+`route-8`'s; release 1.3's are in the run record Release 1.3.
 
 ## Tools
 
@@ -124,13 +133,9 @@ routed database and its final stage, the timing ECO on it (`make eco`), the
 hand-off views (`make views`), then the whole sign-off of the ECO's database
 and the project's own checks: the removed-cell check on every stage, the
 floorplan and scan targets, the Vt count, the four-state reset check and the
-scan shift through all 40 chains. For release 1.3, `make views
-NUM_CORES=14` ran from an empty build folder (run `route-12`, 2 h 2 min to
-the final stage); once the ECO's first try was stopped and its scripts
-changed, `make views` ran again from the ECO stage (`eco-12`, 57 minutes,
-and 2 minutes of views). The sign-off with `--record` (36 minutes on ten
-threads) and the own checks were then run one by one. `make signoff` as one
-command has not been run since the ECO joined it.
+scan shift through all 40 chains. Release 1.4 was built and signed off by
+one such run, `make signoff NUM_CORES=12` in a clean clone with an empty
+build folder (run `route-13`, 4 h 7 min on this machine's 15 cores).
 
 ## Layout of the repository
 
@@ -149,16 +154,24 @@ command has not been run since the ECO joined it.
 
 ## Known weaknesses
 
-- One port register misses both the specification's 30 ps and sign-off's
-  50 ps: `u_event_router.dmc_src[2]` reads 97.5 ps after the `core_clk`
-  register mean at SS in `route-12` (open in `signoff/pending`). It sits by
-  its pin at the south-east corner, at the end of a 150 µm branch of the tree
-  behind a repair buffer, among registers of the line buffer's gated clock,
-  so the port step after the tree and the timing ECO found no leaf net of its
-  own tree near it (route-11 had the same register at 69.1 ps). Mending it
-  needs a new layout. The `pix_clk` port registers lie within 8.2 ps.
-- The pixel FIFO's write clock is 64.9 ps ahead of the `core_clk` register
-  mean at SS in the final stage's report of `eco-12`, 4.9 ps beyond the 40 to
+- One port register misses the specification's 30 ps by 0.6 ps:
+  `u_axi_read.capture_data[114]` lies 30.6 ps after the `core_clk` register
+  mean at SS in `eco-13` (25.5 ps at TT, 22.7 ps at FF); sign-off's bar of
+  50 ps is met. The port step after global routing read every port register
+  within 18.2 ps on global-route parasitics, and the timing ECO moves only
+  those more than 40 ps late, so the last few picoseconds that detailed
+  routing adds are not mended. No attempt to mend it has been made.
+- A port register that the port step moves far keeps the buffers of its old
+  place on its data nets. `u_event_router.dmc_src[2]` moved 157.7 µm to the
+  other event registers near its pin, but its output net still runs out to
+  the buffers that repair had placed at its old place, at x = 252 µm, and
+  back to the pin at x = 90.8 µm. Its output meets its budget in sign-off,
+  but its clock-to-output in the views is 786.7 ps slow and 508.5 ps fast,
+  where the other outputs read at most 606.9 ps and 345.3 ps. Removing those
+  buffers when the register moves, so that repair buffers the nets again, is
+  not in the flow and needs a new layout.
+- The pixel FIFO's write clock is 66.1 ps ahead of the `core_clk` register
+  mean at SS in the final stage's report of `eco-13`, 6.1 ps beyond the 40 to
   60 ps that review R7 set; hold at its inputs is met in sign-off.
 - Supply metal on M7 misses the layer target: the grid's VDD and VSS straps
   on M7 (0.288 µm, one of each net every 5.4 µm, every 2.7 µm over the pixel
@@ -167,12 +180,12 @@ command has not been run since the ECO joined it.
   with pdngen's M8 straps, 5.1% and 4.7% with an M8 strap over every rail),
   and no M8 mesh over the macros that follows their own bar pitch has been
   tried (run record Release 1.3, section Supply metal on M7).
-- Hold at FF keeps 9.2 ps in the functional mode (plane 0's staging
-  register `data[229]` into the scan input of the read port's
-  `capture_data[151]`) and 8.3 ps in the shift mode (from `scan_in[39]`).
-  The ECO repairs hold to 5 ps, and the database before it missed the
-  shift mode at FF by 1.2 ps. A chip-level re-timing of the block with other
-  parasitics may eat that margin.
+- Hold at FF keeps 5.3 ps in both modes, on one path (plane 0's staging
+  register `data[131]` into the scan input of the read port's
+  `capture_data[93]`). The ECO repairs hold to 5 ps on the extracted
+  parasitics; before it, the flow's own timing read 0.3 ps there. A
+  chip-level re-timing of the block with other parasitics may eat that
+  margin.
 - The timing ECO routes on a routed database. There the router's first pass
   searches the whole block (16 to 18 minutes here), and with the clock nets'
   routed wires left in place it stayed at 230 to 280 M1 and M2 spacing
@@ -183,7 +196,7 @@ command has not been run since the ECO joined it.
   their pin loads until routing.
 - The flow's own final report times every path with the scan controls free at
   the functional period, which no sign-off mode does, and reads setup at SS
-  of -183.8 ps there (`route-12`'s ECO database) on shift paths; the flow's
+  of -180.5 ps there (`eco-13`) on shift paths; the flow's
   repair and the ECO's report time setup with the controls held low, as
   sign-off's `func` mode does.
 - The frame number in the pixel FIFO is one bit. It tells an abandoned
@@ -210,30 +223,31 @@ command has not been run since the ECO joined it.
   moves that keep hold buffers.
 - The flow's global-route estimate reads setup better than extraction (by
   up to 44 ps in `route-6`, on the write data into the plane-buffer macros;
-  +26.1 ps at global route against +23.9 ps extracted in `route-12`), so the
+  +33.9 ps at global route against +25.3 ps in sign-off after the ECO in
+  `route-13`), so the
   flow repairs setup with a 50 ps margin and slew with a 20% margin.
 - The static drop is judged at the typical corner, as sign-off does. The kit
   gives no temperature coefficient for its metal, so the drop at SS and 100 C
   is estimated (about 11 mV on the worst macro, limit 12.6 mV) and not
   measured. Electromigration is not judged, because the kit gives no current
   limits.
-- In the `rtl` check, 11 of 30,692 compare points of the blend stages'
-  `stage2_src_carry` (bit 17) rest on 20,000 random cycles rather than a
-  proof (`route-12`).
+- In the `rtl` check, 11 of 9,758 registers' next states, the blend
+  stages' `stage2_src_carry` (bit 17), rest on 64 random runs of 20,000
+  cycles rather than a proof (`route-13`).
 - In release 1.1's synthesis, 193 register bits of the RTL were removed as
   constant (the edge bits of the blend multipliers' carry-save stages,
   `axi_arid[2]`) and 93 that nothing reads (87 bits of the ring's packet
-  register, plane 0's alpha); release 1.3's synthesis was not counted
-  again. The pixel crossing reset is synchronised twice into `core_clk`, and
+  register, plane 0's alpha); the synthesis of releases 1.3 and 1.4 was
+  not counted again. The pixel crossing reset is synchronised twice into `core_clk`, and
   Yosys merges the two chains. The RTL was not changed for these.
 - One mutant survived the full mutant run of release 1.1: a fetcher's staging
   `last` bit stuck at 0 in slot 0. No legal AXI sequence can show it,
   because slot 0 only ever holds the first beat of a two-beat burst (run
-  record Closure of the sign-off misses). In `route-12`'s sign-off the
+  record Closure of the sign-off misses). In `route-13`'s sign-off the
   `mutants` check killed every mutant that it drew.
 - The outcome of a pixel reset during a take rests on reading the RTL only.
 - A ring packet behind a blocked fetcher beat has no latency bound. Release
-  1.1, unlike 1.2 and 1.3, stalls the read port or takes as data a read beat
+  1.1, unlike 1.2 to 1.4, stalls the read port or takes as data a read beat
   for an ID with nothing outstanding.
 - The interface states that the read-port rotation starts at fetcher 0 after a
   core reset; no test can show it at the ports, because only the ring reader
