@@ -34,13 +34,13 @@ set rerouted [dict create]
 remove_fillers
 global_route -start_incremental
 
-# late port registers
+# port registers far from their clock's mean
 # detailed routing moves clock arrivals after the clock-tree stage's last port step, so a port register
-# more than 40 ps after its clock's mean moves to the leaf net of the same gate or trunk within 60 um
-# whose registers lie nearest that mean, which clocks it with the same edge; 60 um of wire adds about
-# 12 fF to a leaf net driven by a BUFx12 (route-12's late register, u_event_router.dmc_src[2], found no
-# such net within 30 um nor within 60)
-set port_late 40e-12
+# more than 25 ps from its clock's mean at either corner, early or late, moves to the leaf net of the
+# same gate or trunk within 60 um whose registers lie nearest that mean, which clocks it with the same
+# edge. The 5 ps below the specification's 30 ps leave room for the change in load on the leaf nets
+# that the move touches; 60 um of wire adds about 12 fF to a leaf net driven by a BUFx12.
+set port_window 25e-12
 set port_reach 60.0
 set port_registers [dict create]
 foreach path_end [find_timing_paths -from [get_ports {axi_arready axi_rvalid axi_rid[*] axi_rdata[*] axi_rresp[*] axi_rlast vid_link_ready}] \
@@ -98,7 +98,7 @@ proc leaf_net {net} {
 }
 
 set net_offsets [dict create]
-set late {}
+set far {}
 foreach clock {core_clk pix_clk} {
   lassign [::clock_arrival::measure $clock] name pins means
   dict for {pin corners} $pins {
@@ -111,22 +111,30 @@ foreach clock {core_clk pix_clk} {
     }
     set iterm [sta::sta_to_db_pin $pin]
     dict lappend net_offsets [[$iterm getNet] getName] $offset
-    if {[dict exists $port_registers [get_full_name [$pin instance]]] && $offset > $port_late} {
-      lappend late [list $iterm $offset]
+    if {[dict exists $port_registers [get_full_name [$pin instance]]] && abs($offset) > $port_window} {
+      lappend far [list $iterm $offset [expr {abs($offset)}]]
     }
   }
 }
+# the farthest first; a candidate net's registers lie within 20 ps of the mean and at least half the
+# window nearer it than the moved register, on the same side, and each net takes one register
 set moved 0
-foreach entry $late {
+set taken [dict create]
+foreach entry [lsort -real -decreasing -index 2 $far] {
   lassign $entry iterm offset
+  set own [[$iterm getNet] getName]
   set root [clock_root [$iterm getNet]]
   lassign [[$iterm getInst] getLocation] x y
   set best ""
   set best_offset 1.0
   foreach {net_name offsets} $net_offsets {
     set mean_offset [expr {[tcl::mathop::+ {*}$offsets] / [llength $offsets]}]
+    if {$net_name eq $own || [dict exists $taken $net_name] || abs($mean_offset) >= min(abs($best_offset), 20e-12)
+        || ($offset - $mean_offset) * ($offset > 0 ? 1 : -1) < $port_window / 2} {
+      continue
+    }
     set net [$block findNet $net_name]
-    if {abs($mean_offset) >= min(abs($best_offset), 20e-12) || [clock_root $net] ne $root || ![leaf_net $net]} {
+    if {[clock_root $net] ne $root || ![leaf_net $net]} {
       continue
     }
     foreach candidate [$net getITerms] {
@@ -140,17 +148,19 @@ foreach entry $late {
     }
   }
   if {$best eq ""} {
-    utl::report [format "ECO: port register %s is %.1f ps late, with no leaf net of its tree within %.0f um" \
+    utl::report [format "ECO: port register %s is %+.1f ps from its clock's mean, with no free leaf net of its tree nearer the mean within %.0f um" \
       [[$iterm getInst] getName] [expr {$offset * 1e12}] $port_reach]
   } else {
     dict set rerouted [[$iterm getNet] getName] [$iterm getNet]
     dict set rerouted [$best getName] $best
     $iterm disconnect
     $iterm connect $best
+    dict set taken [$best getName] 1
     incr moved
   }
 }
-utl::report "ECO: $moved of [llength $late] port registers more than 40 ps late moved to an earlier leaf net"
+utl::report [format "ECO: %d of %d port registers more than %.0f ps from their clock's mean moved to a leaf net nearer it" \
+  $moved [llength $far] [expr {$port_window * 1e12}]]
 
 # slew and hold on the extracted parasitics; new nets carry only their pin loads, which errs on the
 # safe side for hold. Hold is repaired with the scan controls free, so that shift paths count, then in
