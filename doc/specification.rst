@@ -1453,6 +1453,19 @@ whose paths it read from the wrong end; the worst port registers of that run,
 ``axi_arid[3]`` (32.0 ps early) and ``vid_data[0]`` (31.7 ps late), both
 drive outputs.
 
+Detailed routing and extraction move the clock arrivals again after the last
+port step: in run route-13 a port register that the step had left within
+18.2 ps of the mean read 30.6 ps after it. So the timing ECO on the routed
+database (``flow/eco.tcl``), on the extracted parasitics, moves the clock pin
+of each port register more than 25 ps from its clock's mean at either corner,
+early or late, to another leaf net of its own clock gate or trunk: the net of
+the register nearest it, within 15 µm, whose offset lies nearest the mean and
+within 20 ps of it. That register's offset estimates the moved one's, since
+the new pin joins the net close to it; a net's mean offset does not, as a
+register moved 60 µm from its new net's driver showed. Each net takes one
+register. The 5 ps between 25 ps and the 30 ps above leave room for the change
+in load on the nets that a move touches. Hold repair and the ECO's routing follow.
+
 Clock gates (``dpc_clock_gate``, ICG cells with the test enable from
 ``scan_en``) stop each fetcher, each blend stage, the partial-frame buffer, the
 ring packet register, and the shadow, active and timing sets while they are

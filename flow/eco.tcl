@@ -36,12 +36,15 @@ global_route -start_incremental
 
 # port registers far from their clock's mean
 # detailed routing moves clock arrivals after the clock-tree stage's last port step, so a port register
-# more than 25 ps from its clock's mean at either corner, early or late, moves to the leaf net of the
-# same gate or trunk within 60 um whose registers lie nearest that mean, which clocks it with the same
-# edge. The 5 ps below the specification's 30 ps leave room for the change in load on the leaf nets
-# that the move touches; 60 um of wire adds about 12 fF to a leaf net driven by a BUFx12.
+# more than 25 ps from its clock's mean at either corner, early or late, moves its clock pin to another
+# leaf net of the same gate or trunk, which clocks it with the same edge: to the net of the register
+# nearest it, within 15 um, whose own offset lies nearest the mean and within 20 ps of it. That register's
+# offset estimates the moved one's, since the router joins the new pin to the net close to it, and 15 um
+# of wire adds about 3 fF. The 5 ps below the specification's 30 ps leave room for the change in load on
+# the nets that a move touches. A net's mean offset is no estimate: a register 60 um from its new net's
+# driver, on the weak trim buffers of the port step, came out later than before
 set port_window 25e-12
-set port_reach 60.0
+set port_reach 15.0
 set port_registers [dict create]
 foreach path_end [find_timing_paths -from [get_ports {axi_arready axi_rvalid axi_rid[*] axi_rdata[*] axi_rresp[*] axi_rlast vid_link_ready}] \
     -path_delay max -group_path_count 20000 -endpoint_path_count 1] {
@@ -97,8 +100,9 @@ proc leaf_net {net} {
   return $driven
 }
 
-set net_offsets [dict create]
+set net_sinks [dict create]
 set far {}
+set far_nets [dict create]
 foreach clock {core_clk pix_clk} {
   lassign [::clock_arrival::measure $clock] name pins means
   dict for {pin corners} $pins {
@@ -110,45 +114,51 @@ foreach clock {core_clk pix_clk} {
       }
     }
     set iterm [sta::sta_to_db_pin $pin]
-    dict lappend net_offsets [[$iterm getNet] getName] $offset
+    lassign [[$iterm getInst] getLocation] x y
+    dict lappend net_sinks [[$iterm getNet] getName] [list $x $y $offset]
     if {[dict exists $port_registers [get_full_name [$pin instance]]] && abs($offset) > $port_window} {
       lappend far [list $iterm $offset [expr {abs($offset)}]]
+      dict set far_nets [[$iterm getNet] getName] 1
     }
   }
 }
-# the farthest first; a candidate net's registers lie within 20 ps of the mean and at least half the
-# window nearer it than the moved register, on the same side, and each net takes one register
+# the farthest first; each net takes one register, and none that holds a port register beyond the window,
+# which the added load would carry further
+set dbu [$block getDbUnitsPerMicron]
 set moved 0
 set taken [dict create]
 foreach entry [lsort -real -decreasing -index 2 $far] {
   lassign $entry iterm offset
-  set own [[$iterm getNet] getName]
   set root [clock_root [$iterm getNet]]
   lassign [[$iterm getInst] getLocation] x y
   set best ""
-  set best_offset 1.0
-  foreach {net_name offsets} $net_offsets {
-    set mean_offset [expr {[tcl::mathop::+ {*}$offsets] / [llength $offsets]}]
-    if {$net_name eq $own || [dict exists $taken $net_name] || abs($mean_offset) >= min(abs($best_offset), 20e-12)
-        || ($offset - $mean_offset) * ($offset > 0 ? 1 : -1) < $port_window / 2} {
+  set best_estimate 1.0
+  dict for {net_name sinks} $net_sinks {
+    if {[dict exists $far_nets $net_name] || [dict exists $taken $net_name]} {
+      continue
+    }
+    set nearest 1e9
+    set estimate 0.0
+    foreach sink $sinks {
+      lassign $sink sx sy soffset
+      set distance [expr {(abs($sx - $x) + abs($sy - $y)) / double($dbu)}]
+      if {$distance < $nearest} {
+        set nearest $distance
+        set estimate $soffset
+      }
+    }
+    if {$nearest > $port_reach || abs($estimate) >= min(abs($best_estimate), 20e-12)} {
       continue
     }
     set net [$block findNet $net_name]
     if {[clock_root $net] ne $root || ![leaf_net $net]} {
       continue
     }
-    foreach candidate [$net getITerms] {
-      if {[$candidate isOutputSignal]} {
-        lassign [[$candidate getInst] getLocation] nx ny
-        if {(abs($nx - $x) + abs($ny - $y)) / double([$block getDbUnitsPerMicron]) <= $port_reach} {
-          set best $net
-          set best_offset $mean_offset
-        }
-      }
-    }
+    set best $net
+    set best_estimate $estimate
   }
   if {$best eq ""} {
-    utl::report [format "ECO: port register %s is %+.1f ps from its clock's mean, with no free leaf net of its tree nearer the mean within %.0f um" \
+    utl::report [format "ECO: port register %s is %+.1f ps from its clock's mean, with no free leaf net of its tree whose nearest register within %.0f um lies nearer the mean" \
       [[$iterm getInst] getName] [expr {$offset * 1e12}] $port_reach]
   } else {
     dict set rerouted [[$iterm getNet] getName] [$iterm getNet]
