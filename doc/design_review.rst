@@ -189,7 +189,9 @@ Findings
        core_clk port registers lie within 25.1 ps of their clock's mean at
        every corner. The pix_clk port registers lie up to 48.2 ps from theirs,
        inside sign-off's bar of 5% of the period but outside the
-       specification's 30 ps, and stand in the open items.
+       specification's 30 ps, and stand in the open items. In release 1.5
+       (sign-off of run eco-15) they lie within 28.2 ps (``core_clk``) and
+       11.6 ps (``pix_clk``) of their clock's mean at SS.
 
 Second review
 -------------

@@ -297,7 +297,7 @@ within the chip budget less the block's part. A chip that feeds the block
 elsewhere must analyse the drop again. At the workload's 118.1 mW the block's
 drop is 10.7 mV (1.53%) on VDD, worst at the FIFO macro on the east edge, and
 9.07 mV (1.30%) on VSS, worst at a clock buffer of the line buffer's gated
-clock at (175.2, 36.2) µm (sign-off of run eco-13). The block therefore takes
+clock at (175.2, 36.2) µm (sign-off of run eco-15). The block therefore takes
 1.53% of the chip's budget on VDD and 1.30% on VSS.
 
 Hand-off views
@@ -308,7 +308,7 @@ folder, ``build/multihull_dpc/views``. ``make signoff`` builds them before it
 runs the sign-off. Each Liberty view is written in an OpenROAD session that
 loads only its own corner and its own SPEF, because with both corners loaded
 the fast view takes the slow clock-to-output and hides hold misses at the
-chip level. In eco-13's views the 156 rising clock-to-output arcs (at the
+chip level. In eco-15's views the 156 rising clock-to-output arcs (at the
 smallest load and slew of their tables) read 321.3 to 786.7 ps in the slow
 view and 192.0 to 508.5 ps in the fast one, the largest on ``evt_dmc_src[2]``
 (section Status); without it, at most 606.9 ps and 345.3 ps. The views are written from the functional constraints without
@@ -398,14 +398,13 @@ scan-shift``, which shifts a pattern through every chain of the final netlist.
 Status
 ------
 
-Release 1.4 (run route-13 with its timing ECO eco-13) is signed off. Setup
+Release 1.5 (run route-15 with its timing ECO eco-15) is signed off. Setup
 and hold are met in both modes at every corner (+25.3 ps of setup at SS,
-+5.3 ps of hold at FF in both modes), no pin is over the slew limit, and
++5.4 ps of hold at FF in both modes), no pin is over the slew limit, and
 the IR drop, DRC, LVS and the equivalence with the RTL pass. The port
-registers lie within 30.6 ps (``core_clk``) and 11.6 ps (``pix_clk``) of
-their clock's mean arrival at SS: one ``core_clk`` port register,
-``u_axi_read.capture_data[114]``, is 0.6 ps beyond the 30 ps that the port
-budgets above assume. The event output ``evt_dmc_src[2]`` meets its budget,
+registers lie within 28.2 ps (``core_clk``) and 11.6 ps (``pix_clk``) of
+their clock's mean arrival at SS, inside the 30 ps that the port budgets
+above assume. The event output ``evt_dmc_src[2]`` meets its budget,
 but its register's output net runs a detour through the block's south-east,
 so its slow clock-to-output in the views is 786.7 ps, where the other
 outputs read at most 606.9 ps (section Hand-off views). Its supply straps on
@@ -413,7 +412,10 @@ M7 break the layer split that the chip assumes (section Power). The hold
 margin at FF is 5 ps, so a chip-level re-timing of the block with other
 parasitics may show small hold misses; the chip should allow for them.
 
-Release 1.3 (run route-12 with its timing ECO eco-12) has release 1.4's RTL
+Release 1.4 (run route-13 with its timing ECO eco-13) has release 1.5's RTL
+and is superseded: it was signed off, but one port register lay 30.6 ps
+after the ``core_clk`` mean at SS, beyond the 30 ps above.
+Release 1.3 (run route-12 with its timing ECO eco-12) has release 1.5's RTL
 and is superseded: it was not signed off, because one port register was
 clocked 94.2 ps after the ``core_clk`` mean at SS.
 Release 1.1 (run route-8, rebuilt as route-10) is signed off, with the port
@@ -421,5 +423,5 @@ registers within 29.7 ps and 28.2 ps and 2.0 ps of hold at FF. It lacks the
 stray-beat handling (section Stray beats) and the frame number, so a frame
 abandoned after its vblank start can open the next frame with old pixels.
 Release 1.2 was an ECO of release 1.1 with the stray-beat change and is
-superseded by releases 1.3 and 1.4. Release 1.0 (run route-7) left 35 slew misses and
+superseded by releases 1.3 to 1.5. Release 1.0 (run route-7) left 35 slew misses and
 the port registers 2 ps beyond 30 ps.

@@ -14,7 +14,7 @@ The block is implemented flat as one level, ``multihull_dpc``, on ASAP7
 restricted by the yield-approved cell list. It runs on ``core_clk`` at 1.0 GHz
 and ``pix_clk`` at 350 MHz, which are asynchronous to each other. With
 ``PLANES`` = 3 it contains 48,970 cells at synthesis and 16 SRAM macros.
-This specification describes release 1.4, which drops and reports stray read
+This specification describes release 1.5, which drops and reports stray read
 beats (section Read returns) and numbers the frames in the pixel FIFO
 (section Busy compositor). How release 1.1 differs is given in Multihull-DPC
 integration notes, section AXI port. What
@@ -1414,9 +1414,9 @@ SS and 28 ps at FF. The clock-to-output of the launching flop covers that
 alone, so the 1,636 SRAM data, address and control inputs
 (9 x 74 + 6 x 138 + 142) need no hold buffers. The read paths gain the same
 time, and the address and write-data paths, which are short, give it up.
-In release 1.4 (the final stage's report of run eco-13) the macro clock
-pins lie 44.7 to 66.1 ps ahead of the mean at SS and 30.5 to 44.4 ps at FF;
-the pixel FIFO's write clock, at 66.1 ps, is the only one beyond 60 ps, and
+In release 1.5 (the final stage's report of run eco-15) the macro clock
+pins lie 44.7 to 66.0 ps ahead of the mean at SS and 30.5 to 44.4 ps at FF;
+the pixel FIFO's write clock, at 66.0 ps, is the only one beyond 60 ps, and
 one hold buffer lies on a macro input.
 
 After the tree, each leaf buffer is moved to the centroid of its registers,
@@ -1465,6 +1465,10 @@ the new pin joins the net close to it; a net's mean offset does not, as a
 register moved 60 µm from its new net's driver showed. Each net takes one
 register. The 5 ps between 25 ps and the 30 ps above leave room for the change
 in load on the nets that a move touches. Hold repair and the ECO's routing follow.
+In run eco-15 the ECO moved 12 of the 24 port registers beyond 25 ps, the
+four beyond 30 ps among them; the other twelve, at 25.1 to 29.2 ps, found no
+such net and stayed, and sign-off read every port register within 28.2 ps
+of the ``core_clk`` mean and 11.6 ps of the ``pix_clk`` mean at SS.
 
 Clock gates (``dpc_clock_gate``, ICG cells with the test enable from
 ``scan_en``) stop each fetcher, each blend stage, the partial-frame buffer, the

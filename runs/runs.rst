@@ -644,3 +644,51 @@ are in ps. A dash marks a figure the run did not produce.
      - 48,970 / 56,071
      - - / 56.1%
      - Release 1.4: a port register far from its tree
+   * - route-14
+     - 3
+     - one ``make signoff`` of the ECO's 25 ps window, from an empty folder; equal to route-13 through the final stage
+     - +25.3 (ECO's timing before its edit)
+     - 0.0
+     - -
+     - +0.3 (FF, ECO's timing before its edit)
+     - 0
+     - 0
+     - 48,970 / 56,052
+     - - / 56.1%
+     - Release 1.5: port registers after detailed routing
+   * - eco-14
+     - 3
+     - timing ECO on route-14, 20 of 24 port registers moved by their new net's mean offset (SIGNOFF FAIL: hold, clock slew; port registers 42.8 ps)
+     - +25.3
+     - 0.0
+     - -
+     - -9.1 (func and scan_shift SS)
+     - 0
+     - 0
+     - 48,970 / 56,076
+     - - / 56.1%
+     - Release 1.5: port registers after detailed routing
+   * - route-15
+     - 3
+     - release 1.5 from an empty folder by one ``make signoff``; equal to route-13 through the final stage
+     - +25.3 (ECO's timing before its edit; +33.9 at global route)
+     - 0.0
+     - -
+     - +0.3 (FF, ECO's timing before its edit)
+     - 0
+     - 0
+     - 48,970 / 56,052
+     - - / 56.1%
+     - Release 1.5: port registers after detailed routing
+   * - eco-15
+     - 3
+     - timing ECO on route-15 (22 cells), 12 of 24 port registers moved onto the leaf net of a register nearby; release 1.5 (SIGNOFF PASS)
+     - +25.3
+     - 0.0
+     - -
+     - +5.4 (func and scan_shift FF)
+     - 0
+     - 0
+     - 48,970 / 56,074
+     - - / 56.1%
+     - Release 1.5: port registers after detailed routing

@@ -13,8 +13,8 @@ clock and 16 SRAM macros (`PLANES` = 3).
 
 ![Routed layout](runs/routed.png)
 
-The picture is release 1.4's routed layout (run `route-13` with its timing
-ECO `eco-13`) with the routing on M1 to M4 alone, so that the macros and
+The picture is release 1.5's routed layout (run `route-15` with its timing
+ECO `eco-15`) with the routing on M1 to M4 alone, so that the macros and
 their channels show: the nine plane-buffer macros under the AXI strip in the
 north, the six line-buffer macros in the south-east and the pixel FIFO on the
 east edge. The M5 to M7 routing and the M7 to M9 supply grid are hidden.
@@ -27,43 +27,51 @@ east edge. The M5 to M7 routing and the M7 to M9 supply grid are hidden.
 | 1.1 | first signed-off release | 86da1a1 | `route-8`, rebuilt as `route-10` | **SIGNOFF PASS** |
 | 1.2 | release 1.1 with stray read beats dropped, as an ECO on its routed database; superseded | a9c5961 | `stray-7` | not signed off: setup at SS -145.8 ps, one slew pin |
 | 1.3 | stray beats and frame numbers in the RTL, new layout from synthesis; superseded | d22cb75 | `route-12`, ECO `eco-12` | SIGNOFF OPEN, not signed off: one port register 94.2 ps after its clock's mean |
-| 1.4 | release 1.3's RTL laid out again, with late port registers moved onto their own tree | this commit | `route-13`, ECO `eco-13` | **SIGNOFF PASS** |
+| 1.4 | release 1.3's RTL laid out again, with late port registers moved onto their own tree; superseded | 9d789ba | `route-13`, ECO `eco-13` | **SIGNOFF PASS**, one port register 0.6 ps beyond the specification's 30 ps |
+| 1.5 | release 1.4 with the timing ECO moving port registers beyond 25 ps | this commit | `route-15`, ECO `eco-15` | **SIGNOFF PASS** |
 
-Release 1.4 is signed off. It is a new layout from synthesis of release
-1.3's RTL, which drops and reports stray read beats (integration notes,
-section Stray beats) and writes each frame's one-bit number into its first
-pixel-FIFO word (specification, section Busy compositor). Its flow differs
-from release 1.3's in one step: after the clock tree, a late port register
-with no leaf net of its own clock gate or trunk within 30 µm moves among
-the registers of the leaf net nearest its port pin (specification, section
-Clock trees). Run `route-13` is one `make signoff NUM_CORES=12` in a clean
-clone of commit 9338651, whose RTL, flow and sign-off configuration are this
-commit's, with an empty build folder: 4 h 7 min in all, of which synthesis
-to the routed database and its final stage took 2 h 26 min (detailed routing
-79 minutes, converged to 0 violations), the timing ECO 57 minutes (edit 4,
-routing 45, final stage and GDS 9), the views 3 minutes, the whole sign-off
-on twelve threads 29 minutes and the own checks 5 minutes. The ECO added 19
-cells (one slew buffer, 18 hold buffers) and moved no port register.
+Release 1.5 is signed off. It is release 1.4's RTL, which drops and
+reports stray read beats (integration notes, section Stray beats) and writes
+each frame's one-bit number into its first pixel-FIFO word (specification,
+section Busy compositor), laid out again from synthesis. Its flow differs
+from release 1.4's in one step: the timing ECO on the routed database moves
+the clock pin of each port register more than 25 ps from its clock's mean
+onto the leaf net of a register nearby that lies nearer the mean
+(specification, section Clock trees). Run `route-15` is one `make signoff
+NUM_CORES=12` in a clean clone of commit 2b43ec3, whose RTL, flow and
+sign-off configuration are this commit's, with an empty build folder: 2 h
+23 min in all, of which synthesis to the routed database and its final stage
+took 1 h 29 min (detailed routing 50 minutes, converged to 0 violations),
+the timing ECO 34 minutes (routing 24), the views 2 minutes, the whole
+sign-off on twelve threads 17 minutes and the own checks 2 minutes. The ECO
+moved 12 of the 24 port registers that lay more than 25 ps from the mean,
+the four beyond 30 ps among them, and added 22 cells (one slew buffer, 21
+hold buffers).
 
 That run's sign-off of the ECO's database gave `SIGNOFF PASS multihull_dpc:
 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults`
 (`lock` is not applicable in a clone outside the project's work area;
 `signoff lock` in the project passed). Setup and hold are met in both modes
-at every corner (+25.3 ps of setup at SS, +5.3 ps of hold at FF in both
-modes), the port registers lie within 30.6 ps (`core_clk`) and 11.6 ps
+at every corner (+25.3 ps of setup at SS, +5.4 ps of hold at FF in both
+modes), the port registers lie within 28.2 ps (`core_clk`) and 11.6 ps
 (`pix_clk`) of their clock's mean at SS, no pin is over the slew limit, and
 `drc`, `lvs`, `ir`, `equiv`, `rtl`, `gatesim`, `bench` (16 of 16),
 `coverage`, `mutants` (30 of 30) and `record` pass. The own checks in the
 same run gave: no removed cell at any stage, synthesis to the ECO's final
 database; `check_floorplan: passed, 2 failures listed in signoff/pending`
-(the M7 supply straps, below); SLVT 10.9% of 56,071 instances; `RESET
-XCHECK PASS`; and `SCAN SHIFT PASS` through all 40 chains. Three targets
-are missed although sign-off passes (table below): one port register lies
-30.6 ps from the `core_clk` mean at SS, 0.6 ps beyond the specification's
-30 ps (sign-off's bar is 50 ps); the supply straps on M7 break the
-specification's layer split (`supply_layers`, an own row of
-`signoff/pending`); and the pixel FIFO's write clock is 6.1 ps beyond the
+(the M7 supply straps, below); SLVT 10.9% of 56,074 instances; `RESET
+XCHECK PASS`; and `SCAN SHIFT PASS` through all 40 chains. Two targets are
+missed although sign-off passes (table below): the supply straps on M7 break
+the specification's layer split (`supply_layers`, an own row of
+`signoff/pending`), and the pixel FIFO's write clock is 6.0 ps beyond the
 window of review R7.
+
+Release 1.4 (commit 9d789ba, runs `route-13` and `eco-13`) is signed off
+and superseded: one of its port registers lay 30.6 ps from the `core_clk`
+mean at SS, 0.6 ps beyond the specification's 30 ps. Run `route-14`, the
+first layout of the ECO's wider window, failed sign-off on hold and clock
+slew, since the ECO then chose a net by its mean offset and moved registers
+up to 60 µm from their new net's driver (run record Release 1.5).
 
 Release 1.3 (commit d22cb75) is superseded: it was not signed off, because
 one port register, placed far from its port pin, was clocked 94.2 ps after
@@ -76,17 +84,17 @@ commit a9c5961 (`make stray` and `make views-stray` there).
 
 The design is one flat level, so the sign-off timing is the flat timing.
 
-| Target | Specification | Release 1.4 (`route-13`, `eco-13`) | Release 1.1 (`route-10`) |
+| Target | Specification | Release 1.5 (`route-15`, `eco-15`) | Release 1.1 (`route-10`) |
 |---|---|---|---|
 | Throughput once primed | 2 pixels a core cycle | 2.000 (`+test=workload`) | 2.000 |
 | Setup, func (5% OCV, 3% uncertainty) | met | +25.3 ps at SS, +127.6 at TT, +160.8 at FF | +22.2 ps at SS, +132.4 at TT, +167.4 at FF |
-| Hold, func | met | +11.6 ps at SS, +9.7 at TT, +5.3 at FF | +21.1 ps at SS, +13.7 at TT, +2.0 at FF |
-| Setup and hold, scan_shift | met | setup +305.5 ps at SS; hold +5.3 ps at FF | setup +270.0 ps at SS; hold +2.0 ps at FF |
-| Port registers against their clock's mean at SS | within 30 ps (sign-off's bar: 50 ps) | **missed by 0.6 ps**: core_clk 30.6 ps (`u_axi_read.capture_data[114]`), pix_clk 11.6 ps | core_clk 29.7 ps, pix_clk 28.2 ps |
+| Hold, func | met | +11.6 ps at SS, +9.7 at TT, +5.4 at FF | +21.1 ps at SS, +13.7 at TT, +2.0 at FF |
+| Setup and hold, scan_shift | met | setup +305.5 ps at SS; hold +5.4 ps at FF | setup +270.0 ps at SS; hold +2.0 ps at FF |
+| Port registers against their clock's mean at SS | within 30 ps (sign-off's bar: 50 ps) | core_clk 28.2 ps (`u_axi_read.capture_data[151]`), pix_clk 11.6 ps | core_clk 29.7 ps, pix_clk 28.2 ps |
 | Slew at every pin | at most 320 ps | none over (worst 283.5 ps at SS) | none over (worst 293.3 ps at SS) |
-| Clock pins, slew at TT | at most 60 ps | 27.9 ps worst | 28.0 ps worst |
-| SRAM clock pins ahead of the register mean (review R7) | 40 to 60 ps at SS | **missed**: 44.7 to 66.1 ps in the final report (the FIFO's write clock 6.1 ps beyond) | 38.6 to 54.5 ps at the tree (one macro 1.4 ps short) |
-| Synthesised cells | about 50,000 | 48,970 (56,071 placed) | 47,766 (54,371 placed) |
+| Clock pins, slew at TT | at most 60 ps | 29.1 ps worst | 28.0 ps worst |
+| SRAM clock pins ahead of the register mean (review R7) | 40 to 60 ps at SS | **missed**: 44.7 to 66.0 ps in the final report (the FIFO's write clock 6.0 ps beyond) | 38.6 to 54.5 ps at the tree (one macro 1.4 ps short) |
+| Synthesised cells | about 50,000 | 48,970 (56,074 placed) | 47,766 (54,371 placed) |
 | Removed cells of the cell list | none in any netlist | none, synthesis to the ECO's final database | none, synthesis to the final database |
 | Die and core | rectangle of 1.6:1 | die 263.52 x 166.32 µm, core 259.2 x 162.0 µm | the same |
 | Utilisation | 52% at the start | 56.1% routed | 51.7% synthesised, 55.7% routed |
@@ -99,8 +107,8 @@ The design is one flat level, so the sign-off timing is the flat timing.
 | Mutants | caught | 30 of 30 (20 of 20 control) | not kept in this table |
 | Power at the workload | none set | 118.1 mW, 105.2 mW of it in the macros (estimate) | 117.8 mW, 105.2 mW of it in the macros (estimate) |
 
-The release 1.4 figures are the sign-off of `eco-13`'s database in run
-`route-13`'s `make signoff`, whose figures a second whole run with
+The release 1.5 figures are the sign-off of `eco-15`'s database in run
+`route-15`'s `make signoff`, whose figures a second whole run with
 `--record` wrote into `runs/signoff.csv`; the SRAM clock offsets come from
 the final stage's report of the same database, and the Vt share, the scan
 shift and the floorplan check from the project's own checks in the same
@@ -133,9 +141,9 @@ routed database and its final stage, the timing ECO on it (`make eco`), the
 hand-off views (`make views`), then the whole sign-off of the ECO's database
 and the project's own checks: the removed-cell check on every stage, the
 floorplan and scan targets, the Vt count, the four-state reset check and the
-scan shift through all 40 chains. Release 1.4 was built and signed off by
+scan shift through all 40 chains. Release 1.5 was built and signed off by
 one such run, `make signoff NUM_CORES=12` in a clean clone with an empty
-build folder (run `route-13`, 4 h 7 min on this machine's 15 cores).
+build folder (run `route-15`, 2 h 23 min on this machine's 15 cores).
 
 ## Layout of the repository
 
@@ -154,13 +162,15 @@ build folder (run `route-13`, 4 h 7 min on this machine's 15 cores).
 
 ## Known weaknesses
 
-- One port register misses the specification's 30 ps by 0.6 ps:
-  `u_axi_read.capture_data[114]` lies 30.6 ps after the `core_clk` register
-  mean at SS in `eco-13` (25.5 ps at TT, 22.7 ps at FF); sign-off's bar of
-  50 ps is met. The port step after global routing read every port register
-  within 18.2 ps on global-route parasitics, and the timing ECO moves only
-  those more than 40 ps late, so the last few picoseconds that detailed
-  routing adds are not mended. No attempt to mend it has been made.
+- Detailed routing moves clock arrivals after the port step's last round, and
+  only the timing ECO mends a port register afterwards. It moves a register
+  more than 25 ps from its clock's mean only onto a leaf net of its own gate
+  or trunk with a register within 15 µm that lies within 20 ps of the mean,
+  one register a net. In `eco-15` twelve AXI capture registers between 25.1
+  and 29.2 ps found no such net and stayed; the worst reads 28.2 ps in
+  sign-off. A register that routing carries beyond 30 ps with no such net
+  would stay beyond it; the ECO names it in its log, and sign-off's bar of
+  50 ps would not show it.
 - A port register that the port step moves far keeps the buffers of its old
   place on its data nets. `u_event_router.dmc_src[2]` moved 157.7 µm to the
   other event registers near its pin, but its output net still runs out to
@@ -170,8 +180,8 @@ build folder (run `route-13`, 4 h 7 min on this machine's 15 cores).
   where the other outputs read at most 606.9 ps and 345.3 ps. Removing those
   buffers when the register moves, so that repair buffers the nets again, is
   not in the flow and needs a new layout.
-- The pixel FIFO's write clock is 66.1 ps ahead of the `core_clk` register
-  mean at SS in the final stage's report of `eco-13`, 6.1 ps beyond the 40 to
+- The pixel FIFO's write clock is 66.0 ps ahead of the `core_clk` register
+  mean at SS in the final stage's report of `eco-15`, 6.0 ps beyond the 40 to
   60 ps that review R7 set; hold at its inputs is met in sign-off.
 - Supply metal on M7 misses the layer target: the grid's VDD and VSS straps
   on M7 (0.288 µm, one of each net every 5.4 µm, every 2.7 µm over the pixel
@@ -180,10 +190,10 @@ build folder (run `route-13`, 4 h 7 min on this machine's 15 cores).
   with pdngen's M8 straps, 5.1% and 4.7% with an M8 strap over every rail),
   and no M8 mesh over the macros that follows their own bar pitch has been
   tried (run record Release 1.3, section Supply metal on M7).
-- Hold at FF keeps 5.3 ps in both modes, on one path (plane 0's staging
-  register `data[131]` into the scan input of the read port's
-  `capture_data[93]`). The ECO repairs hold to 5 ps on the extracted
-  parasitics; before it, the flow's own timing read 0.3 ps there. A
+- Hold at FF keeps 5.4 ps in both modes, on one path (blend stage 1's
+  `stage1_dst[42]` into the scan input of the damage tracker's
+  `band_first[0]`). The ECO repairs hold to 5 ps on the extracted
+  parasitics; before it, the flow's own timing read 0.3 ps at FF. A
   chip-level re-timing of the block with other parasitics may eat that
   margin.
 - The timing ECO routes on a routed database. There the router's first pass
@@ -193,10 +203,13 @@ build folder (run `route-13`, 4 h 7 min on this machine's 15 cores).
   was not established; the stage therefore routes every clock net with a
   non-default rule again from its guides. The ECO repairs slew at a 10%
   margin and hold at 5 ps on the extracted parasitics, with the new nets at
-  their pin loads until routing.
+  their pin loads until routing. A port register whose clock pin it moves is
+  timed there with the new net's pin loads only, so its clock arrival reads
+  up to a few picoseconds early until routing; the move takes a late
+  register earlier, which gives its inputs more hold time, not less.
 - The flow's own final report times every path with the scan controls free at
   the functional period, which no sign-off mode does, and reads setup at SS
-  of -180.5 ps there (`eco-13`) on shift paths; the flow's
+  of -180.5 ps there (`eco-15`) on shift paths; the flow's
   repair and the ECO's report time setup with the controls held low, as
   sign-off's `func` mode does.
 - The frame number in the pixel FIFO is one bit. It tells an abandoned
@@ -224,7 +237,7 @@ build folder (run `route-13`, 4 h 7 min on this machine's 15 cores).
 - The flow's global-route estimate reads setup better than extraction (by
   up to 44 ps in `route-6`, on the write data into the plane-buffer macros;
   +33.9 ps at global route against +25.3 ps in sign-off after the ECO in
-  `route-13`), so the
+  `route-15`), so the
   flow repairs setup with a 50 ps margin and slew with a 20% margin.
 - The static drop is judged at the typical corner, as sign-off does. The kit
   gives no temperature coefficient for its metal, so the drop at SS and 100 C
@@ -233,7 +246,7 @@ build folder (run `route-13`, 4 h 7 min on this machine's 15 cores).
   limits.
 - In the `rtl` check, 11 of 9,758 registers' next states, the blend
   stages' `stage2_src_carry` (bit 17), rest on 64 random runs of 20,000
-  cycles rather than a proof (`route-13`).
+  cycles rather than a proof (`route-15`).
 - In release 1.1's synthesis, 193 register bits of the RTL were removed as
   constant (the edge bits of the blend multipliers' carry-save stages,
   `axi_arid[2]`) and 93 that nothing reads (87 bits of the ring's packet
@@ -243,7 +256,7 @@ build folder (run `route-13`, 4 h 7 min on this machine's 15 cores).
 - One mutant survived the full mutant run of release 1.1: a fetcher's staging
   `last` bit stuck at 0 in slot 0. No legal AXI sequence can show it,
   because slot 0 only ever holds the first beat of a two-beat burst (run
-  record Closure of the sign-off misses). In `route-13`'s sign-off the
+  record Closure of the sign-off misses). In `route-15`'s sign-off the
   `mutants` check killed every mutant that it drew.
 - The outcome of a pixel reset during a take rests on reading the RTL only.
 - A ring packet behind a blocked fetcher beat has no latency bound. Release
