@@ -87,7 +87,7 @@ The design is one flat level, so the sign-off timing is the flat timing.
 | Target | Specification | Release 1.5 (`route-15`, `eco-15`) | Release 1.1 (`route-10`) |
 |---|---|---|---|
 | Throughput once primed | 2 pixels a core cycle | 2.000 (`+test=workload`) | 2.000 |
-| Setup, func (5% OCV, 3% uncertainty) | met | +25.3 ps at SS, +127.6 at TT, +160.8 at FF | +22.2 ps at SS, +132.4 at TT, +167.4 at FF |
+| Setup, func (5% OCV, 3% uncertainty) | met | +25.3 ps at SS, +127.7 at TT, +160.8 at FF | +22.2 ps at SS, +132.4 at TT, +167.4 at FF |
 | Hold, func | met | +11.6 ps at SS, +9.7 at TT, +5.4 at FF | +21.1 ps at SS, +13.7 at TT, +2.0 at FF |
 | Setup and hold, scan_shift | met | setup +305.5 ps at SS; hold +5.4 ps at FF | setup +270.0 ps at SS; hold +2.0 ps at FF |
 | Port registers against their clock's mean at SS | within 30 ps (sign-off's bar: 50 ps) | core_clk 28.2 ps (`u_axi_read.capture_data[151]`), pix_clk 11.6 ps | core_clk 29.7 ps, pix_clk 28.2 ps |
@@ -250,7 +250,7 @@ build folder (run `route-15`, 2 h 23 min on this machine's 15 cores).
 - In release 1.1's synthesis, 193 register bits of the RTL were removed as
   constant (the edge bits of the blend multipliers' carry-save stages,
   `axi_arid[2]`) and 93 that nothing reads (87 bits of the ring's packet
-  register, plane 0's alpha); the synthesis of releases 1.3 and 1.4 was
+  register, plane 0's alpha); the synthesis of releases 1.3 to 1.5 was
   not counted again. The pixel crossing reset is synchronised twice into `core_clk`, and
   Yosys merges the two chains. The RTL was not changed for these.
 - One mutant survived the full mutant run of release 1.1: a fetcher's staging
@@ -260,7 +260,7 @@ build folder (run `route-15`, 2 h 23 min on this machine's 15 cores).
   `mutants` check killed every mutant that it drew.
 - The outcome of a pixel reset during a take rests on reading the RTL only.
 - A ring packet behind a blocked fetcher beat has no latency bound. Release
-  1.1, unlike 1.2 to 1.4, stalls the read port or takes as data a read beat
+  1.1, unlike 1.2 to 1.5, stalls the read port or takes as data a read beat
   for an ID with nothing outstanding.
 - The interface states that the read-port rotation starts at fetcher 0 after a
   core reset; no test can show it at the ports, because only the ring reader
