@@ -398,7 +398,9 @@ scan-shift``, which shifts a pattern through every chain of the final netlist.
 Status
 ------
 
-Release 1.5 (run route-15 with its timing ECO eco-15) is signed off. Setup
+Release 1.5 (run route-15 with its timing ECO eco-15) is not signed off: the
+sign-off command passes, but its supply straps on M7 miss the layer target
+(``supply_layers`` in ``signoff/pending``, section Power). Setup
 and hold are met in both modes at every corner (+25.3 ps of setup at SS,
 +5.4 ps of hold at FF in both modes), no pin is over the slew limit, and
 the IR drop, DRC, LVS and the equivalence with the RTL pass. The port
@@ -407,18 +409,19 @@ their clock's mean arrival at SS, inside the 30 ps that the port budgets
 above assume. The event output ``evt_dmc_src[2]`` meets its budget,
 but its register's output net runs a detour through the block's south-east,
 so its slow clock-to-output in the views is 786.7 ps, where the other
-outputs read at most 606.9 ps (section Hand-off views). Its supply straps on
-M7 break the layer split that the chip assumes (section Power). The hold
+outputs read at most 606.9 ps (section Hand-off views). The hold
 margin at FF is 5 ps, so a chip-level re-timing of the block with other
 parasitics may show small hold misses; the chip should allow for them.
 
 Release 1.4 (run route-13 with its timing ECO eco-13) has release 1.5's RTL
-and is superseded: it was signed off, but one port register lay 30.6 ps
-after the ``core_clk`` mean at SS, beyond the 30 ps above.
+and is superseded: it gave SIGNOFF PASS but is not signed off, for the same
+M7 straps, and one port register lay 30.6 ps after the ``core_clk`` mean at
+SS, beyond the 30 ps above.
 Release 1.3 (run route-12 with its timing ECO eco-12) has release 1.5's RTL
 and is superseded: it was not signed off, because one port register was
 clocked 94.2 ps after the ``core_clk`` mean at SS.
-Release 1.1 (run route-8, rebuilt as route-10) is signed off, with the port
+Release 1.1 (run route-8, rebuilt as route-10) gave SIGNOFF PASS and is not
+signed off, for the same M7 straps, with the port
 registers within 29.7 ps and 28.2 ps and 2.0 ps of hold at FF. It lacks the
 stray-beat handling (section Stray beats) and the frame number, so a frame
 abandoned after its vblank start can open the next frame with old pixels.

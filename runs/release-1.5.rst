@@ -4,7 +4,7 @@ Release 1.5: port registers after detailed routing
 Release 1.5 is release 1.4's RTL and flow with one change to the timing ECO
 on the routed database: it now moves every port register more than 25 ps
 from its clock's mean, and judges where to move it by the register nearest
-it. Release 1.4 (runs route-13 and eco-13) passed sign-off, but one port
+it. Release 1.4 (runs route-13 and eco-13) gave SIGNOFF PASS, but one port
 register, ``u_axi_read.capture_data[114]``, was clocked 30.6 ps after the
 ``core_clk`` register mean at SS, 0.6 ps beyond the specification's 30 ps
 (section Timing budgets, row Port reference); sign-off's own bar is 50 ps.

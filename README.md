@@ -24,13 +24,15 @@ east edge. The M5 to M7 routing and the M7 to M9 supply grid are hidden.
 | Release | What it is | Commit | Run | Sign-off |
 |---|---|---|---|---|
 | 1.0 | first routed release | 929c7a4 | `route-7` | open: 35 slew misses, port registers 2 ps beyond 30 ps |
-| 1.1 | first signed-off release | 86da1a1 | `route-8`, rebuilt as `route-10` | **SIGNOFF PASS** |
+| 1.1 | first release with SIGNOFF PASS | 86da1a1 | `route-8`, rebuilt as `route-10` | SIGNOFF PASS; not signed off: supply straps on M7 |
 | 1.2 | release 1.1 with stray read beats dropped, as an ECO on its routed database; superseded | a9c5961 | `stray-7` | not signed off: setup at SS -145.8 ps, one slew pin |
 | 1.3 | stray beats and frame numbers in the RTL, new layout from synthesis; superseded | d22cb75 | `route-12`, ECO `eco-12` | SIGNOFF OPEN, not signed off: one port register 94.2 ps after its clock's mean |
-| 1.4 | release 1.3's RTL laid out again, with late port registers moved onto their own tree; superseded | 9d789ba | `route-13`, ECO `eco-13` | **SIGNOFF PASS**, one port register 0.6 ps beyond the specification's 30 ps |
-| 1.5 | release 1.4 with the timing ECO moving port registers beyond 25 ps | this commit | `route-15`, ECO `eco-15` | **SIGNOFF PASS** |
+| 1.4 | release 1.3's RTL laid out again, with late port registers moved onto their own tree; superseded | 9d789ba | `route-13`, ECO `eco-13` | SIGNOFF PASS; not signed off: supply straps on M7, one port register 0.6 ps beyond the specification's 30 ps |
+| 1.5 | release 1.4 with the timing ECO moving port registers beyond 25 ps | this commit | `route-15`, ECO `eco-15` | SIGNOFF PASS; not signed off: supply straps on M7 |
 
-Release 1.5 is signed off. It is release 1.4's RTL, which drops and
+Release 1.5 is not signed off: the sign-off command passes, but its supply
+straps on M7 miss the layer target (`supply_layers` in `signoff/pending`).
+It is release 1.4's RTL, which drops and
 reports stray read beats (integration notes, section Stray beats) and writes
 each frame's one-bit number into its first pixel-FIFO word (specification,
 section Busy compositor), laid out again from synthesis. Its flow differs
@@ -61,13 +63,13 @@ same run gave: no removed cell at any stage, synthesis to the ECO's final
 database; `check_floorplan: passed, 2 failures listed in signoff/pending`
 (the M7 supply straps, below); SLVT 10.9% of 56,074 instances; `RESET
 XCHECK PASS`; and `SCAN SHIFT PASS` through all 40 chains. Two targets are
-missed although sign-off passes (table below): the supply straps on M7 break
+missed although the sign-off command passes (table below): the supply straps on M7 break
 the specification's layer split (`supply_layers`, an own row of
 `signoff/pending`), and the pixel FIFO's write clock is 6.0 ps beyond the
 window of review R7.
 
-Release 1.4 (commit 9d789ba, runs `route-13` and `eco-13`) is signed off
-and superseded: one of its port registers lay 30.6 ps from the `core_clk`
+Release 1.4 (commit 9d789ba, runs `route-13` and `eco-13`) gave SIGNOFF
+PASS, is not signed off for the same M7 straps, and is superseded: one of its port registers lay 30.6 ps from the `core_clk`
 mean at SS, 0.6 ps beyond the specification's 30 ps. Run `route-14`, the
 first layout of the ECO's wider window, failed sign-off on hold and clock
 slew, since the ECO then chose a net by its mean offset and moved registers
@@ -75,9 +77,10 @@ up to 60 µm from their new net's driver (run record Release 1.5).
 
 Release 1.3 (commit d22cb75) is superseded: it was not signed off, because
 one port register, placed far from its port pin, was clocked 94.2 ps after
-the `core_clk` mean (run record Release 1.4). Release 1.1 stays signed off
-at commit 86da1a1: run `route-10` rebuilt it from an empty build folder with
-SIGNOFF PASS and every own check passing. Release 1.2 was an ECO of release
+the `core_clk` mean (run record Release 1.4). Release 1.1, at commit
+86da1a1, is the first release with SIGNOFF PASS: run `route-10` rebuilt it
+from an empty build folder with SIGNOFF PASS and every own check passing.
+It has the same M7 straps, so it is not signed off either. Release 1.2 was an ECO of release
 1.1 and is superseded; its patches and edit scripts stay in `eco/`, with
 `signoff/multihull_dpc_stray.toml`, outside the build and CI, and run at
 commit a9c5961 (`make stray` and `make views-stray` there).
@@ -141,8 +144,8 @@ routed database and its final stage, the timing ECO on it (`make eco`), the
 hand-off views (`make views`), then the whole sign-off of the ECO's database
 and the project's own checks: the removed-cell check on every stage, the
 floorplan and scan targets, the Vt count, the four-state reset check and the
-scan shift through all 40 chains. Release 1.5 was built and signed off by
-one such run, `make signoff NUM_CORES=12` in a clean clone with an empty
+scan shift through all 40 chains. Release 1.5 was built and passed the
+sign-off command in one such run, `make signoff NUM_CORES=12` in a clean clone with an empty
 build folder (run `route-15`, 2 h 23 min on this machine's 15 cores).
 
 ## Layout of the repository
